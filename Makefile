@@ -1,0 +1,11 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+.PHONY: all model bench test flow signoff clean
+
+all: test
+
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
+include flow/moorea_mrs.mk
