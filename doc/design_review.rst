@@ -1,0 +1,84 @@
+MOOREA-MRS design review
+========================
+
+The plan was reviewed by reviewers who had only the customer's requirements and the plan, and who reported only
+faults that they could show with a failing case. The table keeps each finding with its fix in the specification
+and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Fixed Barrett shifts fail on primes below 2^30. With q0 = 536,870,909, mu needs 34 bits, a digit a5 near p0
+       stays above q0 after one subtract, and tile 1 returns 2,415,919,130 for 268,435,455.
+     - serious
+     - Reduction for every prime from 3 to 2^31 − 1, with shifts set by the bit length and at most two
+       corrections (specification, section Multiply-add).
+     - model test test_reduction, and bench runs case=small, case=wide, case=extreme and case=unreduced
+     - planned
+   * - R2
+     - With LANES = 2 the serializer still sends one word a cycle, so a frame takes 11 cycles instead of 6, and
+       tile 16's paired result words leave words 1 and 3 without a return slot.
+     - serious
+     - The serializer is LANES words wide and sends a frame every FRAME_CYCLES cycles. Tile 16 returns words 0
+       to 4 on five consecutive cycles.
+     - bench run test=workload (cycles per coefficient) and its assertion that no return word is overwritten
+     - planned
+   * - R3
+     - rst_n two cycles after the core takes a push. The acknowledge is too short for pclk, the core sees the
+       request again after reset and pushes the word twice, so every constant sits one place too far north.
+     - serious
+     - pclk synchronizes rst_n itself and refuses pushes while it shows reset, a pending push ends with PSLVERR,
+       the core takes a request only after seeing it low since its reset, and rst_n clears the loaded flag.
+     - bench run test=reset_push (rst_n and presetn in each cycle of a push handshake)
+     - planned
+   * - R4
+     - in_ready rises after reset before any load, so coefficients run on power-up constants. A coefficient
+       taken between two pushes runs on a half-shifted chain. Under back-to-back traffic every push is refused.
+     - serious
+     - A load state that drops in_ready and drains the queue, stack and return path before taking pushes. The
+       loaded flag needs the full count and gates in_ready.
+     - bench run test=load_protocol (in_valid high from reset with no load, load under traffic, push outside
+       the load state)
+     - planned
+   * - R5
+     - Tiles 8 and 9 split at the tree root have about 165 ps of unshared clock path each. 5% OCV adds about
+       16 ps to the 30 ps skew target and leaves about −16 ps of FF hold slack on every port bit between them.
+     - serious
+     - Tile port budgets allow 50 ps of neighbour clock offset at FF, and each tile pads its input hold paths.
+     - tile sign-off timing with those budgets, and the flat timing script at SS and FF across all fifteen
+       channels
+     - planned
+   * - R6
+     - The strip's port registers see about 415 ps of clock latency at SS, counted against the 400 ps output
+       delay (889 − 400 − 27 = 462 ps left, 520 ps needed).
+     - serious as reported
+     - None to the tree. Sign-off counts port budgets from the mean clock arrival of the port registers, so the
+       insertion delay is not spent from the port delays. The port registers stay within the port skew window.
+     - top sign-off timing (port budgets and port skew) in func and shift, and the insertion delay in the
+       integration notes
+     - planned
+   * - R7
+     - With one reset register per tile, tile k leaves reset k − 1 cycles after tile 1, not k cycles as the
+       plan said.
+     - minor
+     - Corrected. The minimum reset length and the first accepted coefficient follow from k − 1 (specification,
+       section Resets).
+     - bench run test=reset_min (rst_n at its minimum length, input handshake in the first cycle that in_ready
+       allows)
+     - planned
+   * - R8
+     - An aborted reload (software ends the load early, or presetn resets CTRL.LOAD) leaves the old loaded flag
+       set while every constant has moved, so in_ready rises and coefficients run on displaced constants.
+     - serious
+     - Entering the load state clears the loaded flag before the first push, and leaving it sets the flag only
+       with exactly 720 words. A load cut short by presetn leaves the constants not loaded.
+     - bench run test=load_protocol (aborted reload, and presetn during a reload)
+     - planned
