@@ -8,7 +8,7 @@ package mrs_pkg;
   localparam int FRAME_CYCLES = (WORDS + LANES - 1) / LANES;
 
   // modular multiply-add pipeline depth
-  localparam int MADD_STAGES = 13;
+  localparam int MADD_STAGES = 10;
 
   // configuration chain
   localparam int SLOT_CFG_WORDS = 4;
