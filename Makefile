@@ -9,3 +9,4 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/moorea_mrs.mk
+include tests/unit/unit.mk

@@ -17,7 +17,8 @@ module mrs_modmuladd #(
   output logic [31:0]           r
 );
 
-  // every multiply is cut into SLICE-bit digits of one operand
+  // Every multiply is cut into 6-bit digits of one operand, so that a stage holds one digit
+  // product with its adder. Wider digits miss the stage budget at the slow corner.
   localparam int SLICE = 6;
   localparam int SLICES = (34 + SLICE - 1) / SLICE;
 
@@ -186,8 +187,9 @@ module mrs_modmuladd #(
   );
 
   // D = A + F - S, and B shifted with m
-  // B and C are scaled by 2^(31-n) so that z >> (n - 1) becomes a fixed tap at bit 30 of the
-  // scaled sum. B stays below 2^31 because it is below m.
+  // D is positive, so the 33-bit wrap of A - S cancels. B and C are scaled by 2^(31-n) so that
+  // z >> (n - 1) becomes a fixed tap at bit 30 of the scaled sum. B stays below 2^31 because it
+  // is below m.
   always_comb begin
     offset_next.side = normalized.side;
     offset_next.d = normalized.difference + {1'b0, normalized.f};
