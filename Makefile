@@ -10,3 +10,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/moorea_mrs.mk
 include tests/unit/unit.mk
+
+# the test command that CI runs
+ci:
+	.ci/steps.sh

@@ -1,0 +1,16 @@
+read_db $::env(FLOW_INPUT)
+set reports $::env(FLOW_BUILD)/reports
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set strip_top [lindex [lsort -integer [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getBBox] yMin
+}]] 0]
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] \
+  -resolution 0.25 $reports/die.png
+save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [expr {$strip_top + 2000}]] {ord::dbu_to_microns $value}] \
+  -resolution 0.04 $reports/strip.png

@@ -1,0 +1,47 @@
+include = "signoff/mrs_tile.limits.toml"
+design = "designs/mrs_tile.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrs_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrs_tile_shift.sdc"]
+
+[files]
+synth = "build/mrs_tile/1_synth.v"
+odb = "build/mrs_tile/6_final.odb"
+gds = "build/mrs_tile/6_final.gds"
+
+# Port budgets against the neighbour tiles, whose port registers may be clocked 50 ps apart.
+# scan_en is static in functional operation and only passes through the tile.
+[[timing.port]]
+name = ["s_scan_en", "n_scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [-0.030, 0.461]
+output_ns = [-0.020, 0.461]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { s_scan_en = 0 }
+ports = ["s_scan_in*", "n_scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for their scan twins at the floorplan and stitched by location after global placement"
