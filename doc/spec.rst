@@ -166,7 +166,48 @@ bits of z and of q·m are formed, and at most two subtractions of m bring it bel
 leaves the unit as a 32-bit word with bit 31 zero.
 
 The operand multiply (33 × 31 bits), the quotient multiply (34 × 34 bits, high half), q·m (low 33 bits) and the
-corrections set the critical paths. The unit has L = MADD_STAGES pipeline stages, at most 13 (see Latency).
+corrections set the critical paths. The unit has L = MADD_STAGES pipeline stages, at most 13 (see Latency). The built unit has L = 10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Stage
+     - Register
+     - Computes
+   * - 1
+     - operands
+     - A, S, B, C, m and mu as they arrive
+   * - 2
+     - normalized
+     - the leading-zero count lz of m (n = 31 − lz), F = m·2^lz shifted to 32 bits, and A − S
+   * - 3
+     - offset
+     - D = (A − S) + F, and B' = B·2^lz
+   * - 4
+     - product
+     - D·B' as six partial products of 6-bit digits of B', and C' = C·2^lz
+   * - 5
+     - sum
+     - z' = z·2^lz, the sum of the partial products and C' (64 bits)
+   * - 6
+     - estimate
+     - z'[63:30]·mu as six partial products of 6-bit digits of mu, and the low 33 bits of z
+   * - 7
+     - quotient
+     - q, bits 67:34 of the summed quotient product
+   * - 8
+     - multiple
+     - q·m modulo 2^33 as six partial products
+   * - 9
+     - remainder
+     - r = (z − q·m) mod 2^33
+   * - 10
+     - result
+     - r, r − m or r − 2m, whichever lies in [0, m)
+
+Note that z is carried scaled by 2^lz = 2^(31−n), so z >> (n − 1) is bits 63:30 of z' for every prime and no
+variable shifter sits between the two multiplies. The quantities F, D, q and r are those derived above.
 
 Input rule
 ~~~~~~~~~~
@@ -459,9 +500,9 @@ presetn after exactly 720 pushes is complete and sets the flag like any other. A
 core enters the load state again if CTRL.LOAD is still set, and the whole image must be pushed again.
 
 Two margins make the load safe. The first push of a load waits at most for the drain, which is four queued
-frames of 11 cycles and the 456-cycle latency, about 500 clk_core cycles at L = 13 (plan estimate). The last push
+frames of 11 cycles and the 408-cycle latency, about 460 clk_core cycles at L = 10. The last push
 of a load reaches tile 16 about 17 clk_core cycles after the strip takes it, while the first coefficient after the
-load needs 3 + 15·(13 + L) cycles, 393 at L = 13, to reach tile 16.
+load needs 3 + 15·(13 + L) cycles, 348 at L = 10, to reach tile 16.
 
 Clock crossings
 ---------------
@@ -655,6 +696,12 @@ The figures below are plan estimates. The outline is fixed at RTL freeze.
      - about 126 × 780 um
      - 122 + 2·2 wide, 28 + 16·41 + 15·6 + 4 = 778 tall
 
+The trial netlist is larger than the plan. Synthesis of the tile at LANES = 1 gives 29,412 cells with 4,075 um2
+of cell area after the scan swap (runs/lanes_trial.rst and the tile flow's floorplan report), so the floorplan
+script sizes the tile at 144.45 × 48.87 um (a 143.37 × 47.79 um core at 59.5% utilization), and the die that
+follows is about 148 × 904 um. Both are derived again by the same scripts at RTL freeze, when the outline is
+fixed.
+
 The tiles stand in one column above the south strip. In the strip the queue and serializer sit above the input
 pins, the collector above the output pins, and the APB slave and the synchronizers at the west. Inside a tile the
 configuration pins and the constant store sit west, the forward pins, frame buffer and multiply-add in the middle
@@ -751,12 +798,15 @@ out_valid, for a coefficient that does not wait behind an earlier one.
    * - total
      - 40 + 16·(13 + L)
      - 40 + 16·(8 + L)
-   * - total at L = 13
+   * - total at L = 10, as built
+     - 408
+     - 328
+   * - total at L = 13, the largest L allowed
      - 456
      - 376
 
 The specification's limits are 26 cycles pin to pin per tile, which bounds L at 13 for LANES = 1, 2 cycles per
-tile on the return, and 470 cycles in total. At L = 13 the total leaves 14 cycles of margin.
+tile on the return, and 470 cycles in total. The built L = 10 gives 23 cycles a tile and 408 in total, 62 cycles inside the limit.
 
 Throughput
 ~~~~~~~~~~
