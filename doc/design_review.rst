@@ -21,33 +21,38 @@ and the test or run that covers it.
      - serious
      - Reduction for every prime from 3 to 2^31 − 1, with shifts set by the bit length and at most two
        corrections (specification, section Multiply-add).
-     - model test test_reduction, and bench runs case=small, case=wide, case=extreme and case=unreduced
-     - planned
+     - model test test_reduction (every prime bit length 2 to 31, extreme operands), the multiply-add unit bench
+       (make test-madd), and bench runs test=protocol (cases small and wide), test=random (extreme) and
+       test=apb_reset (unreduced)
+     - passes
    * - R2
      - With LANES = 2 the serializer still sends one word a cycle, so a frame takes 11 cycles instead of 6, and
        tile 16's paired result words leave words 1 and 3 without a return slot.
      - serious
      - The serializer is LANES words wide and sends a frame every FRAME_CYCLES cycles. Tile 16 returns words 0
        to 4 on five consecutive cycles.
-     - bench run test=workload (cycles per coefficient) and its assertion that no return word is overwritten
-     - planned
+     - bench run test=workload (cycles per coefficient at LANES = 1) and the tile's immediate assertion that no
+       return word is overwritten, active in every bench run; LANES = 2 was simulated only in the RTL authors'
+       own benches, since the design is built at LANES = 1
+     - passes at LANES = 1
    * - R3
      - rst_n two cycles after the core takes a push. The acknowledge is too short for pclk, the core sees the
        request again after reset and pushes the word twice, so every constant sits one place too far north.
      - serious
      - pclk synchronizes rst_n itself and refuses pushes while it shows reset, a pending push ends with PSLVERR,
        the core takes a request only after seeing it low since its reset, and rst_n clears the loaded flag.
-     - bench run test=reset_push (rst_n and presetn in each cycle of a push handshake)
-     - planned
+     - bench runs test=sweep_core_reset and test=sweep_apb_reset (rst_n and presetn at every clk_core and pclk
+       offset of a push handshake)
+     - passes
    * - R4
      - in_ready rises after reset before any load, so coefficients run on power-up constants. A coefficient
        taken between two pushes runs on a half-shifted chain. Under back-to-back traffic every push is refused.
      - serious
      - A load state that drops in_ready and drains the queue, stack and return path before taking pushes. The
        loaded flag needs the full count and gates in_ready.
-     - bench run test=load_protocol (in_valid high from reset with no load, load under traffic, push outside
-       the load state)
-     - planned
+     - bench run test=protocol (in_valid high from reset with no load, load under traffic, push outside the
+       load state)
+     - passes
    * - R5
      - Tiles 8 and 9 split at the tree root have about 165 ps of unshared clock path each. 5% OCV adds about
        16 ps to the 30 ps skew target and leaves about −16 ps of FF hold slack on every port bit between them.
@@ -55,7 +60,7 @@ and the test or run that covers it.
      - Tile port budgets allow 50 ps of neighbour clock offset at FF, and each tile pads its input hold paths.
      - tile sign-off timing with those budgets, and the flat timing script at SS and FF across all fifteen
        channels
-     - planned
+     - budgets in constraints/mrs_tile_func.sdc; timing open until the routed stack is timed flat
    * - R6
      - The strip's port registers see about 415 ps of clock latency at SS, counted against the 400 ps output
        delay (889 − 400 − 27 = 462 ps left, 520 ps needed).
@@ -64,7 +69,7 @@ and the test or run that covers it.
        insertion delay is not spent from the port delays. The port registers stay within the port skew window.
      - top sign-off timing (port budgets and port skew) in func and shift, and the insertion delay in the
        integration notes
-     - planned
+     - open until the routed top is signed off
    * - R7
      - With one reset register per tile, tile k leaves reset k − 1 cycles after tile 1, not k cycles as the
        plan said.
@@ -73,12 +78,12 @@ and the test or run that covers it.
        section Resets).
      - bench run test=reset_min (rst_n at its minimum length, input handshake in the first cycle that in_ready
        allows)
-     - planned
+     - passes
    * - R8
      - An aborted reload (software ends the load early, or presetn resets CTRL.LOAD) leaves the old loaded flag
        set while every constant has moved, so in_ready rises and coefficients run on displaced constants.
      - serious
      - Entering the load state clears the loaded flag before the first push, and leaving it sets the flag only
        with exactly 720 words. A load cut short by presetn leaves the constants not loaded.
-     - bench run test=load_protocol (aborted reload, and presetn during a reload)
-     - planned
+     - bench run test=protocol (aborted reload, and presetn during a reload)
+     - passes
