@@ -25,7 +25,7 @@
   "clocks": [{"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889}, {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "moorea_mrs_tb", "files": ["tb/moorea_mrs_tb.sv"], "inc": [], "data": ["tests/cases"], "plusargs": ["+test=workload", "+test=latency", "+test=protocol", "+test=core_reset", "+test=apb_reset", "+test=sweep_core_reset", "+test=sweep_apb_reset", "+test=reset_min", "+test=random"]},
+  "bench": {"top": "moorea_mrs_tb", "files": ["tb/moorea_mrs_tb.sv"], "inc": [], "data": ["tests/cases"], "plusargs": ["+test=workload", "+test=latency", "+test=protocol", "+test=core_reset", "+test=apb_reset", "+test=sweep_core_reset", "+test=sweep_apb_reset", "+test=reset_min", "+test=random", "+test=scrambled"]},
   "spec": "doc/spec.rst",
   "model": null,
   "macros": ["mrs_tile"],

@@ -4,7 +4,8 @@ module moorea_mrs_tb;
 
   import mrs_pkg::*;
 
-  localparam int CASES = 5;
+  localparam int CASES = 8;
+  localparam int BASIS_CASES = 5;
   localparam int VECTORS = 128;
   localparam int IN_BITS = 32 * WORDS;
   localparam int OUT_BITS = 32 * Q_WORDS;
@@ -19,6 +20,11 @@ module moorea_mrs_tb;
   localparam int RESET_GRACE = 5;
   localparam int APB_RESET_TAKES = 4;
   localparam int APB_WAIT_LIMIT = 160;
+  localparam real PCLK_MIN_PERIOD_NS = 4.96;
+
+  // tile 16 leaves reset no earlier than the 19th clk_core edge after rst_n rises (two synchronizer
+  // stages, the strip's reset register and one register a tile), and ACCEPTING needs that wave
+  localparam int WAVE_EDGES = 2 + 1 + TILES;
   localparam int MAX_ERRORS = 12;
 
   localparam logic [11:0] CTRL = 12'h000;
@@ -36,6 +42,9 @@ module moorea_mrs_tb;
   localparam int WIDE = 2;
   localparam int UNREDUCED = 3;
   localparam int EXTREME = 4;
+  localparam int SCRAMBLED_1 = 5;
+  localparam int SCRAMBLED_2 = 6;
+  localparam int SCRAMBLED_3 = 7;
 
   // ports
   logic clk_core;
@@ -178,9 +187,23 @@ module moorea_mrs_tb;
     cycle++;
   end
 
+  // the first pclk edge after the earliest time at which the core can set ACCEPTING after rst_n
+  realtime wave_time;
+  bit wave_pending;
+  int wave_first_edge;
+
+  always @(posedge rst_n) begin
+    wave_time = $realtime + real'(WAVE_EDGES - 1) * core_period_ns;
+    wave_pending = 1;
+  end
+
   always @(posedge pclk) begin
     pclk_cycle++;
     last_pclk_rise = $realtime;
+    if (wave_pending && $realtime > wave_time) begin
+      wave_first_edge = pclk_cycle;
+      wave_pending = 0;
+    end
   end
 
   // scoreboard in input order
@@ -393,10 +416,12 @@ module moorea_mrs_tb;
   bit ready_seen;
   logic [31:0] sampled_rdata;
   bit sampled_error;
+  int sampled_edge;
   int access_waits;
   int responses;
   logic [31:0] response_data;
   bit response_error;
+  int response_edge;
   bit response_cut;
   bit response_timeout;
   int response_waits;
@@ -433,6 +458,7 @@ module moorea_mrs_tb;
     ready_seen = apb_pready;
     sampled_rdata = apb_prdata;
     sampled_error = apb_pslverr;
+    sampled_edge = pclk_cycle;
   endtask
 
   always @(posedge pclk) begin
@@ -443,6 +469,7 @@ module moorea_mrs_tb;
     if (bus_state == BUS_ACCESS && ready_seen) begin
       response_data = sampled_rdata;
       response_error = sampled_error;
+      response_edge = sampled_edge;
       response_cut = 0;
       response_timeout = 0;
       response_waits = access_waits;
@@ -577,6 +604,15 @@ module moorea_mrs_tb;
     if (!response_timeout && error && data !== 32'h0) begin
       fail($sformatf("failed read of %s returned %h", register_name(address), data));
     end
+    if (address == STATUS && !response_timeout && !error) check_wave(data);
+  endtask
+
+  // ACCEPTING crosses a synchronizer, seen at its second pclk edge, into a registered read
+  task automatic check_wave(logic [31:0] status);
+    if (status[ACCEPTING] && (wave_pending || response_edge < wave_first_edge + 2)) begin
+      fail($sformatf("STATUS.ACCEPTING reads 1 with data registered %0d pclk edges after %0.3f ns, before the reset wave can have passed tile 16",
+                     wave_pending ? 0 : response_edge - wave_first_edge + 1, wave_time));
+    end
   endtask
 
   task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask);
@@ -697,8 +733,8 @@ module moorea_mrs_tb;
 
   function automatic int other_case(int current);
     int pick;
-    pick = (current + 1 + random_below(CASES - 1)) % CASES;
-    while (same_image(pick, current)) pick = (pick + 1) % CASES;
+    pick = (current + 1 + random_below(BASIS_CASES - 1)) % BASIS_CASES;
+    while (same_image(pick, current)) pick = (pick + 1) % BASIS_CASES;
     return pick;
   endfunction
 
@@ -1065,14 +1101,23 @@ module moorea_mrs_tb;
     read_status(status);
     last_error = int'(status[6:4]);
     bus_cut_on_reset = !core_side;
+
+    // A negative offset starts the push that many pclk cycles after the reset, so that the pclk side sees
+    // the reset between the setup edge and the first access edge.
+    if (offset < 0) repeat (2) @(negedge pclk);
     fork
-      apb_transfer(1, CFG_DATA, random32(), 4'hf, 0, unused, error, cut);
       begin
-        @(setup_edge);
-        if (core_steps) begin
-          repeat (offset) @(negedge clk_core);
-        end else begin
-          repeat (offset) @(negedge pclk);
+        if (offset < 0) repeat (-offset) @(negedge pclk);
+        apb_transfer(1, CFG_DATA, random32(), 4'hf, offset < 0, unused, error, cut);
+      end
+      begin
+        if (offset >= 0) begin
+          @(setup_edge);
+          if (core_steps) begin
+            repeat (offset) @(negedge clk_core);
+          end else begin
+            repeat (offset) @(negedge pclk);
+          end
         end
         if (core_side) core_reset_low(CORE_RESET_CYCLES);
         else apb_reset_low(APB_RESET_CYCLES);
@@ -1108,8 +1153,8 @@ module moorea_mrs_tb;
     core_steps = int'(handshake_ns / core_period_ns) + 2;
     apb_steps = int'(handshake_ns / 5.0) + 2;
     for (int pass = 0; pass < 2; pass++) begin
-      for (int offset = 0; offset <= (pass == 0 ? core_steps : apb_steps); offset++) begin
-        if (pass > 0 || offset > 0) begin
+      for (int offset = pass == 1 && core_side ? -1 : 0; offset <= (pass == 0 ? core_steps : apb_steps); offset++) begin
+        if (pass > 0 || offset != 0) begin
 
           // after rst_n the core enters the load state again while CTRL.LOAD is still set
           if (core_side) wait_status(ACCEPTING, 1, 400, "STATUS.ACCEPTING after rst_n during a load");
@@ -1298,6 +1343,47 @@ module moorea_mrs_tb;
     drain("random traffic");
   endtask
 
+  // STATUS read with its data registered at the first pclk edge at which ACCEPTING must still read 0
+  task automatic read_status_at_wave();
+    logic [31:0] status;
+    bit error;
+    bit cut;
+    @(negedge pclk);
+    while (last_pclk_rise + PCLK_MIN_PERIOD_NS <= wave_time) @(negedge pclk);
+    apb_transfer(0, STATUS, 32'h0, 4'h0, 1, status, error, cut);
+    if (error) fail("STATUS read after rst_n ended with PSLVERR");
+    if (response_edge != wave_first_edge) note($sformatf("STATUS read data registered %0d pclk edges after the earliest wave end", response_edge - wave_first_edge + 1));
+    check_wave(status);
+  endtask
+
+  // images with random control words and constants in every tile
+  task automatic run_scrambled();
+    int accepted_before;
+    power_on();
+
+    // the first image in full and then again, with the second loaded under that traffic
+    load_case(SCRAMBLED_1);
+    drive_start(SCRAMBLED_1, 2 * VECTORS, 30, 12);
+    wait_accepted(VECTORS + 16 + random_below(48), 2 * VECTORS * (FRAME_CYCLES + 12), "traffic on the first scrambled image");
+    reload_with_traffic(SCRAMBLED_2, VECTORS, 30, 12, 1);
+    drain("second scrambled image after a reload under traffic");
+
+    // rst_n while a load is requested under traffic, then the third image
+    accepted_before = accepted;
+    drive_start(SCRAMBLED_2, VECTORS, 30, 12);
+    wait_accepted(accepted_before + 8 + random_below(32), VECTORS * (FRAME_CYCLES + 12), "traffic before the core reset");
+    request_load();
+    drive_enable = 0;
+    wait_core(random_below(LATENCY));
+    core_reset_low(CORE_RESET_CYCLES);
+    read_status_at_wave();
+    wait_status(ACCEPTING, 1, 400, "STATUS.ACCEPTING after rst_n with CTRL.LOAD set");
+    push_words(SCRAMBLED_3, 0, CHAIN_WORDS);
+    load_end(1);
+    drive_start(SCRAMBLED_3, VECTORS, 30, 12);
+    drain("third scrambled image after a core reset");
+  endtask
+
   // case files
   task automatic read_file(string name, int case_index);
     string path;
@@ -1322,6 +1408,9 @@ module moorea_mrs_tb;
     case_names[WIDE] = "wide";
     case_names[UNREDUCED] = "unreduced";
     case_names[EXTREME] = "extreme";
+    case_names[SCRAMBLED_1] = "scrambled_1";
+    case_names[SCRAMBLED_2] = "scrambled_2";
+    case_names[SCRAMBLED_3] = "scrambled_3";
     foreach (image_words[i]) image_words[i] = '1;
     foreach (expected_words[i]) expected_words[i] = '1;
     foreach (input_words[i]) input_words[i] = '0;
@@ -1349,6 +1438,7 @@ module moorea_mrs_tb;
   function automatic real watchdog_default(string name);
     case (name)
       "workload", "apb_reset", "sweep_core_reset": return 60.0;
+      "scrambled": return 160.0;
       "latency": return 80.0;
       "protocol", "reset_min": return 220.0;
       default: return 120.0;
@@ -1419,6 +1509,11 @@ module moorea_mrs_tb;
     sweep_okays = 0;
     sweep_cuts = 0;
     first_ready = -1;
+    wave_time = 0.0;
+    wave_pending = 1;
+    wave_first_edge = 0;
+    sampled_edge = 0;
+    response_edge = 0;
 
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
@@ -1454,6 +1549,7 @@ module moorea_mrs_tb;
       "sweep_apb_reset": run_sweep(0);
       "reset_min": run_reset_min();
       "random": run_random();
+      "scrambled": run_scrambled();
       default: fail({"unknown run ", test_name});
     endcase
 

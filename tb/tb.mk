@@ -1,7 +1,7 @@
 TB_BUILD := build/tb
 TB_THREADS := 2
 TB_PERIOD_NS := 0.889
-TB_RUNS := workload latency protocol core_reset apb_reset sweep_core_reset sweep_apb_reset reset_min random
+TB_RUNS := workload latency protocol core_reset apb_reset sweep_core_reset sweep_apb_reset reset_min random scrambled
 
 TB_RTL := rtl/mrs_pkg.sv $(filter-out rtl/mrs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_FILES := tb/moorea_mrs_tb.sv
