@@ -14,3 +14,4 @@ include tests/unit/unit.mk
 # the test command that CI runs
 ci:
 	.ci/steps.sh
+include scripts/scripts.mk

@@ -1,0 +1,275 @@
+SCRIPTS_BUILD := build/scripts
+SCRIPTS_THREADS := 2
+SCRIPTS_PENDING := $(SCRIPTS_BUILD)/pending.txt
+SCRIPTS_OPENROAD := openroad -no_init -no_splash -threads $(SCRIPTS_THREADS) -exit
+SCRIPTS_STA := sta -no_init -no_splash -threads $(SCRIPTS_THREADS) -exit
+SCRIPTS_CHECK := SCRIPTS_PENDING=$(SCRIPTS_PENDING) scripts/check.sh
+SCRIPTS_LOGS := $(SCRIPTS_BUILD)/logs
+
+.PHONY: scripts-tile scripts-top scripts-selftest own-checks scripts-early-views
+
+# Inputs: by default the final files that each level's sign-off run judged. SCRIPTS_STAGE=flow takes
+# the flow's own final netlists and parasitics. SCRIPTS_STAGE=early takes the tile's clock-tree
+# database and the top's, with netlists and parasitics estimated from placement, for work before
+# routing. ASAP7 has one set of extraction rules, so one SPEF serves both corners in the flow.
+SCRIPTS_STAGE ?= final
+SCRIPTS_TILE_SIGNOFF ?= build/signoff/mrs_tile
+SCRIPTS_TOP_SIGNOFF ?= build/signoff/moorea_mrs
+ifeq ($(SCRIPTS_STAGE),flow)
+SCRIPTS_TILE_NETLIST ?= build/mrs_tile/6_final.v
+SCRIPTS_TOP_NETLIST ?= build/moorea_mrs/6_final.v
+SCRIPTS_TILE_SPEF_SS ?= build/mrs_tile/6_final.spef
+SCRIPTS_TILE_SPEF_FF ?= $(SCRIPTS_TILE_SPEF_SS)
+SCRIPTS_TOP_SPEF_SS ?= build/moorea_mrs/6_final.spef
+SCRIPTS_TOP_SPEF_FF ?= $(SCRIPTS_TOP_SPEF_SS)
+endif
+ifeq ($(SCRIPTS_STAGE),early)
+SCRIPTS_TILE_ODB ?= build/mrs_tile/4_cts.odb
+SCRIPTS_TOP_ODB ?= build/moorea_mrs/5_cts.odb
+SCRIPTS_TILE_NETLIST ?= $(SCRIPTS_BUILD)/early/mrs_tile.v
+SCRIPTS_TOP_NETLIST ?= $(SCRIPTS_BUILD)/early/moorea_mrs.v
+SCRIPTS_TILE_SPEF_SS ?= $(SCRIPTS_BUILD)/early/mrs_tile.spef
+SCRIPTS_TILE_SPEF_FF ?= $(SCRIPTS_TILE_SPEF_SS)
+SCRIPTS_TOP_SPEF_SS ?= $(SCRIPTS_BUILD)/early/moorea_mrs.spef
+SCRIPTS_TOP_SPEF_FF ?= $(SCRIPTS_TOP_SPEF_SS)
+SCRIPTS_TILE_VIEWS := $(SCRIPTS_BUILD)/early/mrs_tile.spef
+SCRIPTS_TOP_VIEWS := $(SCRIPTS_TILE_VIEWS) $(SCRIPTS_BUILD)/early/moorea_mrs.spef
+endif
+SCRIPTS_TILE_ODB ?= build/mrs_tile/6_final.odb
+SCRIPTS_TOP_ODB ?= build/moorea_mrs/6_final.odb
+SCRIPTS_TILE_NETLIST ?= $(SCRIPTS_TILE_SIGNOFF)/layout/final.v
+SCRIPTS_TOP_NETLIST ?= $(SCRIPTS_TOP_SIGNOFF)/layout/final.v
+SCRIPTS_TILE_SPEF_SS ?= $(SCRIPTS_TILE_SIGNOFF)/parasitics/SS.spef
+SCRIPTS_TILE_SPEF_FF ?= $(SCRIPTS_TILE_SIGNOFF)/parasitics/FF.spef
+SCRIPTS_TOP_SPEF_SS ?= $(SCRIPTS_TOP_SIGNOFF)/parasitics/SS.spef
+SCRIPTS_TOP_SPEF_FF ?= $(SCRIPTS_TOP_SIGNOFF)/parasitics/FF.spef
+SCRIPTS_TILE_FLOORPLAN ?= build/mrs_tile/2_floorplan.odb
+SCRIPTS_TOP_SDC ?= constraints/moorea_mrs_func.sdc
+SCRIPTS_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moorea_mrs.json"))["files"]))')
+SCRIPTS_BENCH_LOGS ?= $(wildcard build/signoff*/*/bench/run.*.log build/tb/runs/*.log)
+
+# repair_timing -hold names each buffer it inserts hold<number>
+SCRIPTS_HOLD_PATTERN ?= hold*
+
+# kit Liberty of every flavour at one corner
+SCRIPTS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+scripts_liberty = $(foreach vt,LVT RVT SLVT,$(addprefix $(SCRIPTS_LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+
+# runs each named check target and prints the count
+define scripts_group
+	@passed=0; failed=0; \
+	for check in $(1); do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$(2): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+SCRIPTS_TILE_CHECKS := scripts-scan-shift-tile scripts-cell-mix-tile scripts-tile-utilization \
+  scripts-latency-tile scripts-latency-return
+SCRIPTS_TOP_CHECKS := scripts-four-state scripts-scan-shift-top scripts-flat-timing-SS scripts-flat-timing-FF \
+  scripts-stack-skew scripts-cell-mix-top scripts-channel-nets scripts-pin-order scripts-latency-total
+SCRIPTS_SELFTESTS := selftest-scan-shift selftest-four-state selftest-flat-timing selftest-stack-skew \
+  selftest-cell-mix selftest-tile-utilization selftest-channel-nets selftest-pin-order selftest-latency
+
+.PHONY: $(SCRIPTS_TILE_CHECKS) $(SCRIPTS_TOP_CHECKS) $(SCRIPTS_SELFTESTS)
+
+scripts-tile:
+	$(call scripts_group,$(SCRIPTS_TILE_CHECKS),scripts-tile)
+
+scripts-top:
+	$(call scripts_group,$(SCRIPTS_TOP_CHECKS),scripts-top)
+
+scripts-selftest:
+	$(call scripts_group,$(SCRIPTS_SELFTESTS),scripts-selftest)
+
+own-checks:
+	$(call scripts_group,$(SCRIPTS_TILE_CHECKS) $(SCRIPTS_TOP_CHECKS) $(SCRIPTS_SELFTESTS),own-checks)
+
+# early netlists and parasitics
+scripts-early-views: $(SCRIPTS_BUILD)/early/mrs_tile.spef $(SCRIPTS_BUILD)/early/moorea_mrs.spef
+
+define scripts_early_views
+	@mkdir -p $(@D)
+	FLOW_THREADS=$(SCRIPTS_THREADS) FLOW_CORNERS=slow SCRIPTS_ODB=$< SCRIPTS_SPEF=$@ \
+	  SCRIPTS_NETLIST=$(@:.spef=.v) $(SCRIPTS_OPENROAD) scripts/early_views.tcl > $(@:.spef=.log) 2>&1 \
+	  || { tail -5 $(@:.spef=.log); rm -f $@; exit 1; }
+endef
+
+$(SCRIPTS_BUILD)/early/mrs_tile.spef: build/mrs_tile/4_cts.odb scripts/early_views.tcl
+	$(scripts_early_views)
+$(SCRIPTS_BUILD)/early/moorea_mrs.spef: build/moorea_mrs/5_cts.odb scripts/early_views.tcl
+	$(scripts_early_views)
+$(SCRIPTS_BUILD)/early/%.v: $(SCRIPTS_BUILD)/early/%.spef ;
+
+# simulation models of the kit's cells, from their Liberty function
+SCRIPTS_MODELS := $(SCRIPTS_BUILD)/cells.v
+$(SCRIPTS_MODELS): scripts/cell_models.tcl scripts/icg_model.v
+	@mkdir -p $(@D)
+	SCRIPTS_LIBERTY="$(call scripts_liberty,SS)" SCRIPTS_MODELS=$@ yosys -q -c scripts/cell_models.tcl \
+	  > $(SCRIPTS_BUILD)/cells.log 2>&1 || { tail -5 $(SCRIPTS_BUILD)/cells.log; rm -f $@; exit 1; }
+
+# scan shift
+scripts_scan_shift = python3 scripts/scan_shift.py --models $(SCRIPTS_MODELS) \
+  --threads $(SCRIPTS_THREADS)
+
+scripts-scan-shift-tile: $(SCRIPTS_MODELS) $(SCRIPTS_TILE_VIEWS)
+	@$(SCRIPTS_CHECK) scan_shift_tile $(SCRIPTS_LOGS)/scan_shift_tile.log $(scripts_scan_shift) \
+	  --name scan_shift_tile --top mrs_tile --bench scripts/scan_shift_tile_tb.sv \
+	  --netlist $(SCRIPTS_TILE_NETLIST) --ports s_scan_in,n_scan_out --chains 4 \
+	  --build $(SCRIPTS_BUILD)/scan_shift/mrs_tile
+
+scripts-scan-shift-top: $(SCRIPTS_MODELS) $(SCRIPTS_TOP_VIEWS)
+	@$(SCRIPTS_CHECK) scan_shift_top $(SCRIPTS_LOGS)/scan_shift_top.log $(scripts_scan_shift) \
+	  --name scan_shift_top --top moorea_mrs --bench scripts/scan_shift_top_tb.sv \
+	  --netlist $(SCRIPTS_TOP_NETLIST) --netlist $(SCRIPTS_TILE_NETLIST) --ports scan_in,scan_out --chains 7 \
+	  --build $(SCRIPTS_BUILD)/scan_shift/moorea_mrs
+
+# four-state simulation of the rtl
+scripts_four_state = scripts/four_state.sh $(2) $(1)
+
+scripts-four-state:
+	@$(SCRIPTS_CHECK) four_state $(SCRIPTS_LOGS)/four_state.log \
+	  $(call scripts_four_state,$(SCRIPTS_RTL),$(SCRIPTS_BUILD)/four_state)
+
+# flat timing of the stack, one corner a session
+scripts_flat_timing = env SCRIPTS_CORNER=$(1) SCRIPTS_LIBERTY="$(call scripts_liberty,$(1))" \
+  SCRIPTS_OUTPUT=$(2) SCRIPTS_TOP_NETLIST=$(3) SCRIPTS_TILE_NETLIST=$(SCRIPTS_TILE_NETLIST) \
+  SCRIPTS_TOP_SPEF=$(SCRIPTS_TOP_SPEF_$(1)) SCRIPTS_TILE_SPEF=$(SCRIPTS_TILE_SPEF_$(1)) \
+  SCRIPTS_SDC=$(SCRIPTS_TOP_SDC) SCRIPTS_ARRIVALS=$(if $(filter SS,$(1)),$(2)/arrivals.txt) \
+  $(SCRIPTS_STA) scripts/flat_timing.tcl
+
+scripts-flat-timing-SS: $(SCRIPTS_TOP_VIEWS)
+	@$(SCRIPTS_CHECK) flat_timing_SS $(SCRIPTS_LOGS)/flat_timing_SS.log \
+	  $(call scripts_flat_timing,SS,$(SCRIPTS_BUILD)/flat_timing/SS,$(SCRIPTS_TOP_NETLIST))
+
+scripts-flat-timing-FF: $(SCRIPTS_TOP_VIEWS)
+	@$(SCRIPTS_CHECK) flat_timing_FF $(SCRIPTS_LOGS)/flat_timing_FF.log \
+	  $(call scripts_flat_timing,FF,$(SCRIPTS_BUILD)/flat_timing/FF,$(SCRIPTS_TOP_NETLIST))
+
+# skew across the stack, from the slow corner's flat session
+scripts-stack-skew:
+	@$(SCRIPTS_CHECK) stack_skew $(SCRIPTS_LOGS)/stack_skew.log python3 scripts/stack_skew.py \
+	  --arrivals $(SCRIPTS_BUILD)/flat_timing/SS/arrivals.txt --limit-ps 100
+
+# hold buffers, SLVT share and utilization
+scripts_cell_mix = env SCRIPTS_LEVEL=$(1) SCRIPTS_ODB=$(2) SCRIPTS_HOLD_PATTERN='$(SCRIPTS_HOLD_PATTERN)' \
+  SCRIPTS_COUNTS=$(3) SCRIPTS_BLOCK_COUNTS=$(SCRIPTS_BUILD)/cell_mix/%s.txt $(SCRIPTS_OPENROAD) scripts/cell_mix.tcl
+
+scripts-cell-mix-tile:
+	@mkdir -p $(SCRIPTS_BUILD)/cell_mix
+	@$(SCRIPTS_CHECK) cell_mix_tile $(SCRIPTS_LOGS)/cell_mix_tile.log \
+	  $(call scripts_cell_mix,mrs_tile,$(SCRIPTS_TILE_ODB),$(SCRIPTS_BUILD)/cell_mix/mrs_tile.txt)
+
+scripts-cell-mix-top:
+	@mkdir -p $(SCRIPTS_BUILD)/cell_mix
+	@$(SCRIPTS_CHECK) cell_mix_top $(SCRIPTS_LOGS)/cell_mix_top.log \
+	  $(call scripts_cell_mix,moorea_mrs,$(SCRIPTS_TOP_ODB),$(SCRIPTS_BUILD)/cell_mix/moorea_mrs.txt)
+
+# the outline is fixed from 60% at the floorplan
+scripts-tile-utilization:
+	@$(SCRIPTS_CHECK) tile_utilization $(SCRIPTS_LOGS)/tile_utilization.log env SCRIPTS_ODB=$(SCRIPTS_TILE_FLOORPLAN) \
+	  SCRIPTS_UTILIZATION_PCT=60 $(SCRIPTS_OPENROAD) scripts/utilization.tcl
+
+# tile-to-tile nets and pins of the top
+scripts-channel-nets:
+	@$(SCRIPTS_CHECK) channel_nets $(SCRIPTS_LOGS)/channel_nets.log env SCRIPTS_ODB=$(SCRIPTS_TOP_ODB) \
+	  SCRIPTS_CHANNEL_MARGIN_UM=2 $(SCRIPTS_OPENROAD) scripts/channel_nets.tcl
+
+scripts-pin-order:
+	@$(SCRIPTS_CHECK) pin_order $(SCRIPTS_LOGS)/pin_order.log env SCRIPTS_ODB=$(SCRIPTS_TOP_ODB) \
+	  $(SCRIPTS_OPENROAD) scripts/pin_order.tcl
+
+# latency from the bench's FIGURE lines
+scripts-latency-total:
+	@$(SCRIPTS_CHECK) latency_total $(SCRIPTS_LOGS)/latency_total.log python3 scripts/latency.py \
+	  --key latency_total --figure latency_cycles --max 470 $(SCRIPTS_BENCH_LOGS)
+
+scripts-latency-tile:
+	@$(SCRIPTS_CHECK) latency_tile $(SCRIPTS_LOGS)/latency_tile.log python3 scripts/latency.py \
+	  --key latency_tile --figure tile_latency_cycles --max 26 $(SCRIPTS_BENCH_LOGS)
+
+scripts-latency-return:
+	@$(SCRIPTS_CHECK) latency_return $(SCRIPTS_LOGS)/latency_return.log python3 scripts/latency.py \
+	  --key latency_return --figure tile_return_cycles --max 2 $(SCRIPTS_BENCH_LOGS)
+
+# each check once on a deliberately bad input
+SCRIPTS_BAD := $(SCRIPTS_BUILD)/selftest
+SCRIPTS_EXPECT := scripts/expect_miss.sh
+
+selftest-scan-shift: $(SCRIPTS_MODELS) $(SCRIPTS_TILE_VIEWS)
+	@mkdir -p $(SCRIPTS_BAD)
+	@python3 scripts/break_netlist.py $(SCRIPTS_TILE_NETLIST) $(SCRIPTS_BAD)/mrs_tile_cut_chain.v --scan-input 100
+	@$(SCRIPTS_EXPECT) selftest_scan_shift $(SCRIPTS_BAD)/scan_shift.log 'chain [0-3] .*(never shows|corrupts)' \
+	  $(scripts_scan_shift) --name scan_shift_tile --top mrs_tile --bench scripts/scan_shift_tile_tb.sv \
+	  --netlist $(SCRIPTS_BAD)/mrs_tile_cut_chain.v --ports s_scan_in,n_scan_out --chains 4 \
+	  --build $(SCRIPTS_BAD)/scan_shift
+
+# the collector's out_valid keeps no reset in this copy
+selftest-four-state:
+	@rm -rf $(SCRIPTS_BAD)/rtl && mkdir -p $(SCRIPTS_BAD)/rtl && cp $(SCRIPTS_RTL) $(SCRIPTS_BAD)/rtl/
+	@grep -c "^      out_valid <= 1'b0;$$" $(SCRIPTS_BAD)/rtl/mrs_collector.sv | grep -qx 1
+	@sed -i "/^      out_valid <= 1'b0;$$/d" $(SCRIPTS_BAD)/rtl/mrs_collector.sv
+	@$(SCRIPTS_EXPECT) selftest_four_state $(SCRIPTS_BAD)/four_state.log 'control output unknown' \
+	  $(call scripts_four_state,$(addprefix $(SCRIPTS_BAD)/rtl/,$(notdir $(SCRIPTS_RTL))),$(SCRIPTS_BAD)/four_state)
+
+# tile 2's clock arrives late through a chain of buffers, which breaks hold from tile 1 and the skew
+$(SCRIPTS_BAD)/moorea_mrs_late_clock.v: $(SCRIPTS_TOP_NETLIST) scripts/break_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/break_netlist.py $< $@ --delay-clock u_tile_02 --stages 24
+
+selftest-flat-timing: $(SCRIPTS_BAD)/moorea_mrs_late_clock.v
+	@$(SCRIPTS_EXPECT) selftest_flat_timing $(SCRIPTS_BAD)/flat_timing.log 'u_tile_01 to u_tile_02 hold' \
+	  $(call scripts_flat_timing,SS,$(SCRIPTS_BAD)/flat_timing,$<)
+
+# the registers of the slow corner's flat session, all at 300 ps but tile 2's at 450 ps
+selftest-stack-skew:
+	@mkdir -p $(SCRIPTS_BAD)
+	@awk '{ print $$1, ($$1 ~ /^u_tile_02\//) ? 450 : 300 }' $(SCRIPTS_BUILD)/flat_timing/SS/arrivals.txt \
+	  > $(SCRIPTS_BAD)/arrivals.txt
+	@$(SCRIPTS_EXPECT) selftest_stack_skew $(SCRIPTS_BAD)/stack_skew.log '150.0 ps .* at u_tile_02/.*limit 100 ps' \
+	  python3 scripts/stack_skew.py --arrivals $(SCRIPTS_BAD)/arrivals.txt --limit-ps 100
+
+# unplaced hold-named buffers of 10% of the area and SLVT inverters of 60% of the cells
+scripts_bloat = env SCRIPTS_ODB=$(1) SCRIPTS_OUTPUT=$(2) SCRIPTS_AREA_SHARE=0.10 SCRIPTS_SLVT_SHARE=0.6 \
+  SCRIPTS_HOLD_PREFIX=hold $(SCRIPTS_OPENROAD) scripts/selftest_bloat.tcl
+
+selftest-cell-mix:
+	@mkdir -p $(SCRIPTS_BAD)
+	@$(call scripts_bloat,$(SCRIPTS_TILE_ODB),$(SCRIPTS_BAD)/mrs_tile_bloated.odb) > $(SCRIPTS_BAD)/bloat.log 2>&1 \
+	  || { tail -3 $(SCRIPTS_BAD)/bloat.log; exit 1; }
+	@$(SCRIPTS_EXPECT) selftest_cell_mix $(SCRIPTS_BAD)/cell_mix.log 'hold buffers .*; SLVT' \
+	  $(call scripts_cell_mix,mrs_tile,$(SCRIPTS_BAD)/mrs_tile_bloated.odb,$(SCRIPTS_BAD)/cell_mix.txt)
+
+selftest-tile-utilization:
+	@mkdir -p $(SCRIPTS_BAD)
+	@$(call scripts_bloat,$(SCRIPTS_TILE_FLOORPLAN),$(SCRIPTS_BAD)/floorplan_bloated.odb) \
+	  > $(SCRIPTS_BAD)/bloat_floorplan.log 2>&1 || { tail -3 $(SCRIPTS_BAD)/bloat_floorplan.log; exit 1; }
+	@$(SCRIPTS_EXPECT) selftest_tile_utilization $(SCRIPTS_BAD)/tile_utilization.log 'target 60' \
+	  env SCRIPTS_ODB=$(SCRIPTS_BAD)/floorplan_bloated.odb SCRIPTS_UTILIZATION_PCT=60 \
+	  $(SCRIPTS_OPENROAD) scripts/utilization.tcl
+
+selftest-channel-nets:
+	@mkdir -p $(SCRIPTS_BAD)
+	@env SCRIPTS_ODB=$(SCRIPTS_TOP_ODB) SCRIPTS_OUTPUT=$(SCRIPTS_BAD)/moorea_mrs_buffer.odb SCRIPTS_DEFECT=buffer \
+	  $(SCRIPTS_OPENROAD) scripts/selftest_top.tcl > $(SCRIPTS_BAD)/buffer.log 2>&1 \
+	  || { tail -3 $(SCRIPTS_BAD)/buffer.log; exit 1; }
+	@$(SCRIPTS_EXPECT) selftest_channel_nets $(SCRIPTS_BAD)/channel_nets.log 'selftest_channel_buffer' \
+	  env SCRIPTS_ODB=$(SCRIPTS_BAD)/moorea_mrs_buffer.odb SCRIPTS_CHANNEL_MARGIN_UM=2 \
+	  $(SCRIPTS_OPENROAD) scripts/channel_nets.tcl
+
+selftest-pin-order:
+	@mkdir -p $(SCRIPTS_BAD)
+	@env SCRIPTS_ODB=$(SCRIPTS_TOP_ODB) SCRIPTS_OUTPUT=$(SCRIPTS_BAD)/moorea_mrs_swap.odb SCRIPTS_DEFECT=swap \
+	  $(SCRIPTS_OPENROAD) scripts/selftest_top.tcl > $(SCRIPTS_BAD)/swap.log 2>&1 \
+	  || { tail -3 $(SCRIPTS_BAD)/swap.log; exit 1; }
+	@$(SCRIPTS_EXPECT) selftest_pin_order $(SCRIPTS_BAD)/pin_order.log 'south pin 0 is in_data\[1\]' \
+	  env SCRIPTS_ODB=$(SCRIPTS_BAD)/moorea_mrs_swap.odb $(SCRIPTS_OPENROAD) scripts/pin_order.tcl
+
+selftest-latency:
+	@mkdir -p $(SCRIPTS_BAD)
+	@printf 'FIGURE latency_cycles 408\nFIGURE latency_cycles 471\nBENCH PASS\n' > $(SCRIPTS_BAD)/latency.log
+	@$(SCRIPTS_EXPECT) selftest_latency $(SCRIPTS_BAD)/latency_check.log 'latency_cycles 471, limit 470' \
+	  python3 scripts/latency.py --key latency_total --figure latency_cycles --max 470 $(SCRIPTS_BAD)/latency.log
