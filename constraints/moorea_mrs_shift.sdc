@@ -12,6 +12,13 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # scan_en is high throughout shift
 set_case_analysis 1 [get_ports scan_en]
 
+# tile column
+# Every forwarded word leaves a tile's multiply-add reduced below its 31-bit prime, so bit 31
+# of n_fwd_data is tied low inside the tile, and its timing view has no arc to that pin.
+set_case_analysis 0 [get_pins {u_tile_*/n_fwd_data[31]}]
+# n_scan_en is a wire from s_scan_en inside each tile, so it is high like scan_en
+set_case_analysis 1 [get_pins u_tile_*/n_scan_en]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

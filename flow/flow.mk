@@ -1,11 +1,12 @@
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 export FLOW_THREADS
 export FLOW_HOME
 OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 PYTHON_EXE ?= python3
 
-.PHONY: FORCE flow mrs_tile-synth mrs_tile-floorplan mrs_tile-place mrs_tile-clock mrs_tile-lanes \
-  mrs_tile-early check-floorplan check-floorplan-selftest
+.PHONY: FORCE flow mrs_tile-synth mrs_tile-floorplan mrs_tile-place mrs_tile-clock mrs_tile-grt \
+  mrs_tile-route mrs_tile-eco mrs_tile-final mrs_tile-gds mrs_tile-lanes \
+  mrs_tile-early mrs_tile-views mrs_tile-handoff check-floorplan check-floorplan-selftest
 
 flow: mrs_tile-place
 
@@ -39,6 +40,11 @@ mrs_tile-synth: $(TILE)/1_synth.v
 mrs_tile-floorplan: $(TILE)/2_floorplan.odb
 mrs_tile-place: $(TILE)/3_place.odb
 mrs_tile-clock: $(TILE)/4_cts.odb
+mrs_tile-grt: $(TILE)/5_1_grt.odb
+mrs_tile-route: $(TILE)/5_2_route.odb
+mrs_tile-eco: $(TILE)/5_3_eco.odb
+mrs_tile-final: $(TILE)/6_final.odb
+mrs_tile-gds: $(TILE)/6_final.gds $(TILE)/reports/6_final.png
 
 $(TILE)/stamps/1_synth: $(TILE_RTL) flow/common/synth.tcl FORCE
 	$(call stamp,period $(TILE_PERIOD_PS))
@@ -66,6 +72,81 @@ $(TILE)/stamps/4_cts: $(TILE)/3_place.odb $(TILE_SETUP) flow/mrs_tile/clock.tcl 
 $(TILE)/4_cts.odb: $(TILE)/stamps/4_cts
 	$(call run_stage,env FLOW_BUILD=$(TILE) FLOW_INPUT=$(TILE)/3_place.odb \
 	  $(OPENROAD) flow/mrs_tile/clock.tcl,$@)
+
+$(TILE)/stamps/5_1_grt: $(TILE)/4_cts.odb $(TILE_SETUP) flow/mrs_tile/global_route.tcl FORCE
+	$(call stamp,threads $(FLOW_THREADS))
+$(TILE)/5_1_grt.odb: $(TILE)/stamps/5_1_grt
+	$(call run_stage,env FLOW_BUILD=$(TILE) FLOW_INPUT=$(TILE)/4_cts.odb \
+	  $(OPENROAD) flow/mrs_tile/global_route.tcl,$@)
+
+$(TILE)/stamps/5_2_route: $(TILE)/5_1_grt.odb $(TILE_SETUP) flow/mrs_tile/detail_route.tcl FORCE
+	$(call stamp,threads $(FLOW_THREADS))
+$(TILE)/5_2_route.odb: $(TILE)/stamps/5_2_route
+	$(call run_stage,env FLOW_BUILD=$(TILE) FLOW_INPUT=$(TILE)/5_1_grt.odb \
+	  $(OPENROAD) flow/mrs_tile/detail_route.tcl,$@)
+
+# last fixes on the routed tile; it passes the database on unchanged when timing is met
+$(TILE)/stamps/5_3_eco: $(TILE)/5_2_route.odb $(TILE_SETUP) flow/mrs_tile/eco.tcl FORCE
+	$(call stamp,threads $(FLOW_THREADS))
+$(TILE)/5_3_eco.odb: $(TILE)/stamps/5_3_eco
+	$(call run_stage,env FLOW_BUILD=$(TILE) FLOW_INPUT=$(TILE)/5_2_route.odb \
+	  $(OPENROAD) flow/mrs_tile/eco.tcl,$@)
+
+$(TILE)/stamps/6_final: $(TILE)/5_3_eco.odb $(TILE_SETUP) flow/mrs_tile/final.tcl FORCE
+	$(call stamp,threads $(FLOW_THREADS))
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.spef &: $(TILE)/stamps/6_final
+	$(call run_stage,env FLOW_BUILD=$(TILE) FLOW_INPUT=$(TILE)/5_3_eco.odb \
+	  $(OPENROAD) flow/mrs_tile/final.tcl,$(TILE)/6_final.odb)
+
+# the GDS from the final DEF, with the kit's cell layouts as instances
+$(TILE)/6_final.gds: $(TILE)/6_final.def flow/common/gds.py
+	$(call run_stage,$(PYTHON_EXE) flow/common/gds.py $(TILE)/6_final.def $@ mrs_tile,$@)
+
+$(TILE)/reports/6_final.png: $(TILE)/6_final.def flow/common/layout_image.py
+	$(PYTHON_EXE) flow/common/layout_image.py $< $@
+
+# the picture of the routed tile that the run record shows
+runs/mrs_tile_layout.png: $(TILE)/reports/6_final.png
+	cp $< $@
+
+# Views of one stage: timing models, each corner in a session of its own, the abstract with the
+# netlist, and once routed the extracted parasitics. $(1) is the folder, $(2) the stage.
+define tile_views
+$(1)/stamps/views: $(TILE)/$(2).odb flow/common/platform.tcl constraints/mrs_tile_func.sdc \
+    /opt/signoff/sdc.tcl flow/mrs_tile/views.tcl flow/mrs_tile/abstract.tcl FORCE
+	$$(call stamp,stage $(2))
+$(1)/mrs_tile_%.lib $(1)/mrs_tile_%.spef: $(1)/stamps/views
+	$$(call run_stage,env FLOW_CORNERS=$$* FLOW_VIEWS=$(1) FLOW_VIEW_STAGE=$(2) FLOW_SPEF=$(1)/mrs_tile_$$*.spef \
+	  FLOW_INPUT=$(TILE)/$(2).odb $$(OPENROAD) flow/mrs_tile/views.tcl,$(1)/mrs_tile_$$*.lib)
+$(1)/mrs_tile.lef $(1)/mrs_tile.v &: $(1)/stamps/views
+	$$(call run_stage,env FLOW_VIEWS=$(1) FLOW_VIEW_STAGE=$(2) \
+	  FLOW_INPUT=$(TILE)/$(2).odb $$(OPENROAD) flow/mrs_tile/abstract.tcl,$(1)/mrs_tile.lef)
+endef
+
+# An early set for the top comes from VIEW_STAGE=4_cts, and says so in its logs.
+VIEW_STAGE ?= 6_final
+TILE_CORNERS := slow typical fast
+$(eval $(call tile_views,$(TILE)/views,$(VIEW_STAGE)))
+
+mrs_tile-views: $(TILE)/views/mrs_tile.lef $(TILE)/views/mrs_tile.v \
+  $(foreach corner,$(TILE_CORNERS),$(TILE)/views/mrs_tile_$(corner).lib)
+
+# hand-off from the final database: the views above with SPEF, the constraints of each mode and the GDS
+TILE_HANDOFF := $(TILE)/handoff
+$(eval $(call tile_views,$(TILE_HANDOFF),6_final))
+
+$(TILE_HANDOFF)/mrs_tile_%.sdc: $(TILE)/6_final.odb $(TILE)/6_final.spef constraints/mrs_tile_%.sdc \
+    /opt/signoff/sdc.tcl flow/common/platform.tcl flow/mrs_tile/sdc.tcl
+	$(call run_stage,env FLOW_MODE=$* FLOW_INPUT=$(TILE)/6_final.odb FLOW_SPEF_INPUT=$(TILE)/6_final.spef \
+	  FLOW_SDC_OUTPUT=$@ FLOW_VIEW_STAGE=6_final $(OPENROAD) flow/mrs_tile/sdc.tcl,$@)
+
+$(TILE_HANDOFF)/mrs_tile.gds: $(TILE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+mrs_tile-handoff: $(TILE_HANDOFF)/mrs_tile.lef $(TILE_HANDOFF)/mrs_tile.v $(TILE_HANDOFF)/mrs_tile.gds \
+  $(foreach corner,$(TILE_CORNERS),$(TILE_HANDOFF)/mrs_tile_$(corner).lib $(TILE_HANDOFF)/mrs_tile_$(corner).spef) \
+  $(foreach mode,func shift,$(TILE_HANDOFF)/mrs_tile_$(mode).sdc)
 
 # LANES trial: the tile synthesized from a copy of the package with LANES set
 mrs_tile-lanes:

@@ -45,3 +45,8 @@ hold = { s_scan_en = 0 }
 ports = ["s_scan_in*", "n_scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for their scan twins at the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["n_fwd_data[31]"]
+reason = "every word leaves the multiply-add reduced below its prime, so below 2^31, and bit 31 of the forward word is zero by design"

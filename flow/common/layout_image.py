@@ -17,6 +17,7 @@ lefdef.lef_files = [
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef",
     )
 ]
 lefdef.read_lef_with_def = False
@@ -47,7 +48,7 @@ canvas = picture.create_cell("picture")
 drawn = [(picture.layer(index, 0), color) for index, (_, _, color) in enumerate(kinds)]
 for inst in top.each_inst():
     master = inst.cell.name
-    if master.startswith("VIA"):
+    if master.startswith(("VIA", "FILLER")):
         continue
     for index in reversed(range(len(kinds))):
         if re.search(kinds[index][1], master):

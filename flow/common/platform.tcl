@@ -1,8 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(FLOW_THREADS)
 
-# lvt gives the flops and clock buffers, rvt the slack-rich logic
-set flavors {L R}
+# lvt gives the flops and clock buffers, rvt the slack-rich logic; a level may add slvt beforehand
+if {![info exists flavors]} {
+  set flavors {L R}
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor $flavors {
@@ -13,9 +15,14 @@ foreach flavor $flavors {
 suppress_message STA 1111
 suppress_message STA 1212
 
-# slow corner for setup, fast corner for hold
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# slow corner for setup, fast corner for hold; a timing view is written with its own corner alone
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach flavor $flavors {
     set libdir $platform/lib/NLDM
     foreach lib [list \

@@ -51,7 +51,37 @@ proc order_chain {flops} {
   return $ordered
 }
 
-# SI of each flop takes QN of the one before; the output port loses its tie cell
+# a net that feeds nothing goes, with its driver, back through buffers to the tie cell
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set next "NULL"
+    if {$driver ne "NULL"} {
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(BUF|TIE)} $master]} {
+        return
+      }
+      if {[string match BUF* $master]} {
+        set next [[$driver findITerm A] getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# SI of each flop takes QN of the one before. The output port leaves the constant that the RTL
+# ties it to, and its tie cell and buffer go, or the old net would keep the port's name and
+# drive it too in the written netlist.
 proc stitch_chain {flops scan_in scan_out} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $scan_in] getNet]
@@ -61,15 +91,8 @@ proc stitch_chain {flops scan_in scan_out} {
   }
   set port [$block findBTerm $scan_out]
   set tied [$port getNet]
-  foreach iterm [$tied getITerms] {
-    if {[string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-  }
   $port disconnect
-  if {[llength [$tied getITerms]] == 0} {
-    odb::dbNet_destroy $tied
-  }
+  remove_unloaded $tied
   $port connect $net
   return [llength $flops]
 }

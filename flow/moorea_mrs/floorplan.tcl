@@ -1,5 +1,8 @@
 source flow/moorea_mrs/setup.tcl
 
+set block [ord::get_db_block]
+puts "scan flops swapped: [swap_scan_flops [[$block findBTerm scan_en] getNet]]"
+
 proc snap_up {value grid} {
   expr {int(ceil(double($value) / $grid)) * $grid}
 }
@@ -15,7 +18,6 @@ set shortest_row [ord::microns_to_dbu 2.0]
 set clock_opening [ord::microns_to_dbu 8.0]
 
 # tiles, south to north
-set block [ord::get_db_block]
 set tiles [column]
 if {[llength $tiles] != 16} {
   error "expected 16 mrs_tile instances, found [llength $tiles]"

@@ -8,29 +8,30 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # the tile-to-tile nets, at the north pins of tiles 1 to 15, stay bare
 # wires, so no repair may touch them
 set tiles [column]
-set tile_nets {}
-foreach tile [lrange $tiles 0 end-1] next [lrange $tiles 1 end] {
+foreach tile [lrange $tiles 0 end-1] {
   foreach term [$tile getITerms] {
-    if {[string match n_* [[$term getMTerm] getName]]} {
-      lappend tile_nets [list $term [$term getNet] $next]
-      if {[$term getNet] != "NULL"} {
-        [$term getNet] setDoNotTouch 1
-      }
+    if {[string match n_* [[$term getMTerm] getName]] && [$term getNet] != "NULL"} {
+      [$term getNet] setDoNotTouch 1
     }
   }
 }
 
-# tie cells beside their loads, and port buffers
+# tie cells beside their loads
 foreach tie_port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 0.27 $tie_port
 }
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# global placement, timing-driven once the top has constraints
-set timing_driven [expr {[llength [all_clocks]] > 0 ? "-timing_driven" : ""}]
-global_placement {*}$timing_driven -routability_driven -density 0.70 -pad_left 1 -pad_right 1
+# timing- and routability-driven global placement
+global_placement -timing_driven -routability_driven -density 0.70 -pad_left 1 -pad_right 1
+
+source flow/moorea_mrs/scan.tcl
+set stitched [stitch_strip_chains]
+
+# port buffers, then slew, load and setup repair at placement
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -repair_tns 100
 
 # legal placement
 detailed_placement
@@ -38,26 +39,7 @@ optimize_mirroring
 file delete $reports/check_placement.rpt
 check_placement -verbose -report_file_name $reports/check_placement.rpt
 
-# each tile-to-tile net joins a north pin to the south pin of the next tile
-# exactly above it, with nothing else on the net
-set crooked {}
-foreach entry $tile_nets {
-  lassign $entry term net next
-  set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
-  if {$net == "NULL" || [$term getNet] != $net || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
-    lappend crooked $name
-    continue
-  }
-  set other [lindex [lsearch -all -inline -not [$net getITerms] $term] 0]
-  set centers [lmap pin [list $term $other] {expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}}]
-  if {[$other getInst] != $next || ![string match s_* [[$other getMTerm] getName]]
-      || [lindex $centers 0] != [lindex $centers 1]} {
-    lappend crooked $name
-  }
-}
-if {[llength $tile_nets] == 0 || [llength $crooked] > 0} {
-  error "tile-to-tile nets that are not straight: $crooked"
-}
+set tile_net_count [check_tile_nets]
 
 # every new cell on the supplies
 global_connect
@@ -112,15 +94,14 @@ foreach where {strip channels north} {
     [dict get $cells_count $where] [dict get $taps_count $where] [expr {$used / 1e6}] [expr {$rows / 1e6}] \
     [expr {100.0 * $used / $rows}]]
 }
-puts $report "tile-to-tile nets [llength $tile_nets], all straight with no top-level cell"
+puts $report "tile-to-tile nets $tile_net_count, all straight with no top-level cell"
 set pins [open $reports/pins.txt]
 puts $report [read -nonewline $pins]
 close $pins
-if {[llength [all_clocks]] > 0} {
-  lassign [corner_slack slow max] setup_worst setup_total
-  lassign [corner_slack fast min] hold_worst hold_total
-  puts $report "setup at slow: worst $setup_worst ps, total $setup_total ps; hold at fast: worst $hold_worst ps, total $hold_total ps (ideal clocks, placement parasitics)"
-} else {
-  puts $report "not timed: no constraints"
+foreach {chain length} $stitched {
+  puts $report "scan chain $chain: $length flops"
 }
+lassign [corner_slack slow max] setup_worst setup_total
+lassign [corner_slack fast min] hold_worst hold_total
+puts $report "setup at slow: worst $setup_worst ps, total $setup_total ps; hold at fast: worst $hold_worst ps, total $hold_total ps (ideal clocks, placement parasitics)"
 close $report

@@ -1,3 +1,5 @@
+# slvt for the multiply-add's critical paths, within the specification's 32% of cells
+set flavors {L R SL}
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl

@@ -1,0 +1,38 @@
+set ::clock_tree_built 1
+source flow/moorea_mrs/setup.tcl
+
+set block [ord::get_db_block]
+
+# signals up to M7, M8 and M9 carry power alone
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_constraints
+
+# global route, which must end without overflow
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_grt
+
+# repair on the routed parasitics, in the strip only
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 4
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+global_connect
+puts "tile-to-tile nets: [check_tile_nets], all straight with no top-level cell"
+
+estimate_parasitics -global_routing
+report_stage 5_grt_repair
+source flow/moorea_mrs/clock_report.tcl
+file rename -force $reports/clock.txt $reports/clock_grt.txt
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+write_db $build/5_route.odb
