@@ -1,0 +1,151 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is worst setup at SS and worst hold at FF, in ps, with 5% OCV
+and the specification's uncertainty. Rows marked with an asterisk were built during the session whose scripts
+landed in the commit named; the flow was still being edited, so a rebuild from that commit can differ by a few
+picoseconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 9 9 9 9 8 10 16
+
+   * - Level, run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area um2
+     - Commit, source
+   * - mrs_tile, LANES trial
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,798 (L1), 6,677 (L2)
+     - 095c9f1, runs/lanes_trial.rst
+   * - mrs_tile, first placement
+     - placement
+     - +0.4
+     - 0
+     - −28.3 (ideal clock)
+     -
+     -
+     - 4,159 (61%)
+     - 095c9f1, reports/3_place.rpt
+   * - mrs_tile, first clock tree
+     - clock tree
+     - −2.7
+     - −14.3
+     - +3.7
+     -
+     -
+     - 4,390 (64%)
+     - 095c9f1, reports/4_cts.rpt
+   * - mrs_tile, global route
+     - global route
+     - −75.1 before repair, 0.0 after
+     - 0
+     - +8.0
+     - 0
+     -
+     - 4,475 (65%)
+     - facb93e*, reports/5_1_grt.rpt
+   * - mrs_tile, detailed route
+     - routed
+     - +7.5
+     - 0
+     - +4.2
+     - 0
+     - 0 router violations
+     - 4,474 (65%)
+     - facb93e*, reports/5_2_route.rpt
+   * - mrs_tile, sign-off (full run)
+     - GDS, SIGNOFF FAIL
+     - +7.5
+     - 0
+     - +5.4
+     - 0
+     - 0 (11,112 stock markers)
+     - 4,451 (65.3%)
+     - facb93e*, build/signoff/mrs_tile/report.json
+   * - moorea_mrs, strip placement
+     - placement
+     - +3.1
+     - 0
+     - −6.9 (ideal clock)
+     -
+     -
+     - 1,129 in the strip (29%)
+     - facb93e*, reports/place.txt
+   * - moorea_mrs, routed on the tile's clock-tree views
+     - routed, GDS
+     - +41.8
+     - 0
+     - +2.9
+     - 0
+     - 0 router violations
+     - 1,234 (top cells)
+     - facb93e*, reports/6_final_first.rpt
+   * - moorea_mrs, sign-off (function, logic, timing, layout)
+     - SIGNOFF FAIL
+     - +41.7
+     - 0
+     - +2.9
+     -
+     - not run
+     - 1,234
+     - facb93e*, build/signoff/moorea_mrs/report.json
+
+Records of the runs
+-------------------
+
+Trial netlist
+~~~~~~~~~~~~~
+
+The first synthesis of the full tile at LANES = 1 gave 29,412 cells, against the plan's 26,000, and LANES = 1 was
+kept (runs/lanes_trial.rst). The multiply-add alone takes about 23,000 of them: each of its three multiplies is
+split into six 6-bit digit products summed in the next stage, which is what met 889 ps at SS in ten stages.
+Full-adder cells would have saved a fifth of its area but cost 100 to 150 ps a stage, more than thirteen stages
+could absorb. The tile therefore came out at 144.45 × 48.87 um instead of the planned 122 × 41 um.
+
+The tile placed at +0.4 ps on the first run. The worst paths were all inside the multiply-add (the quotient
+multiply into the estimate register, then the operand multiply), and no path outside it came within 150 ps.
+Hold at placement was −28 ps on the input ports only, which is the padding that the port budget asks for
+(design review R5); the clock-tree stage repaired it with about 1,300 hold buffers, 2% of the cell area.
+
+Global route
+~~~~~~~~~~~~
+
+Global routing reads 75 ps worse than the placement estimate (−75.1 ps, TNS −19.7 ns), almost all on the
+multiply-add's digit-product sums. Repair at global route brought it to 0.0 ps, and detailed routing finished at
++7.5 ps with no router violation and no overflow (M2 at 58% of its resource, M5 at 3%).
+
+Mutants
+~~~~~~~
+
+The first mutants run of the top gave 25 of 30 caught (83%, the bar is 85%). Three survivors changed words or
+digits that the standard configuration image never uses in that tile, because each tile plays one fixed role.
+Three generated images with random roles and constants per tile, checked against the tile-by-tile model, and a
+bound on when STATUS.ACCEPTING may rise after a core reset, raised it to 28 of 30, with coverage at 100% of lines
+and 99.25% of branches (signoff run --only mutants,coverage on the bench of commit 7526d8b). Two survivors of the
+first draw remain: a digit-index compare in tiles 4 and 11 for a value that none of the three images gives them.
+Of the control draw, five survive: the tile 15 output's first flag and the tile 9 result's first flag without a
+valid, the core-reset refusal at the setup edge of a push (the specification allows the same outcome one pclk
+cycle later), one extra chain shift in the cycle a reset starts, and the serializer's count during reset. Each
+was worked through against the specification, and none changes a port.
+
+What failed or was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's full sign-off run fails only on structure: n_fwd_data[31] is a constant zero without an [[allow]]
+entry, and the scan stitch leaves the RTL's tie-low cells beside the last flop of each chain on n_scan_out. The
+top's run fails on gate-level simulation (the tile's return assertion fires from a random start before reset has
+reached the tile), structure, crossings and 30 unconstrained tile inputs. DRC and LVS were not run at the top,
+and the top was routed on tile views written from the tile's clock-tree stage. The project's own scripts pass
+except the stack skew (120.9 ps against 100 ps) and the four-state simulation, which Icarus cannot build.
+Every item stands in signoff/pending.
