@@ -142,10 +142,12 @@ was worked through against the specification, and none changes a port.
 What failed or was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's full sign-off run fails only on structure: n_fwd_data[31] is a constant zero without an [[allow]]
-entry, and the scan stitch leaves the RTL's tie-low cells beside the last flop of each chain on n_scan_out. The
-top's run fails on gate-level simulation (the tile's return assertion fires from a random start before reset has
-reached the tile), structure, crossings and 30 unconstrained tile inputs. DRC and LVS were not run at the top,
+The tile's first full sign-off run failed only on structure: n_fwd_data[31] is a constant zero without an
+[[allow]] entry, and the scan stitch left the RTL's tie-low cells beside the last flop of each chain on
+n_scan_out. Both were fixed, and the third run gave SIGNOFF PASS at +11.4 ps setup and +5.6 ps hold
+(runs/mrs_tile_first_pass.rst). The top's last run fails on gate-level simulation (the tile's return assertion
+fires from a random start before reset has reached the tile), on the tile LEF that changed after the top was
+laid out, and on the levels check. DRC and LVS were not run at the top,
 and the top was routed on tile views written from the tile's clock-tree stage. The project's own scripts pass
 except the stack skew (120.9 ps against 100 ps) and the four-state simulation, which Icarus cannot build.
 Every item stands in signoff/pending.

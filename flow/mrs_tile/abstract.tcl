@@ -9,5 +9,15 @@ puts "abstract and netlist of $top from stage $::env(FLOW_VIEW_STAGE) ($::env(FL
 
 # the M5 straps stand in the LEF as the VDD and VSS pins, every used layer as an obstruction
 write_abstract_lef -bloat_occupied_layers $views/$top.lef
-write_verilog $views/$top.v
+
+# fillers and taps have no timing view, so the netlist leaves them out
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $views/$top.v
 puts "wrote $views/$top.lef and $views/$top.v"
