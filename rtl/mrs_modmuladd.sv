@@ -156,12 +156,15 @@ module mrs_modmuladd #(
   );
 
   // leading zeros of m, F and A - S
-  logic [4:0] leading_zeros;
+  logic [4:0]  leading_zeros;
+  logic [30:0] modulus;
+
+  assign modulus = operands.m;
 
   always_comb begin
     leading_zeros = '0;
     for (int i = 0; i < 31; i++) begin
-      if (operands.m[i]) begin
+      if (modulus[i]) begin
         leading_zeros = 5'(30 - i);
       end
     end
@@ -211,13 +214,16 @@ module mrs_modmuladd #(
   );
 
   // operand multiply, one product per digit of B
-  logic [SLICES*SLICE-1:0] b_digits;
+  logic [SLICES*SLICE-1:0]         b_digits;
+  logic [SLICES-1:0][32+SLICE:0]   b_products;
 
   always_comb begin
     b_digits = (SLICES * SLICE)'(offset.b);
     for (int k = 0; k < SLICES; k++) begin
-      product_next.product[k] = offset.d * b_digits[k*SLICE +: SLICE];
+      b_products[k] = offset.d * b_digits[k*SLICE +: SLICE];
     end
+
+    product_next.product = b_products;
 
     product_next.side = offset.side;
     product_next.c = 61'(offset.c) << offset.shift;
@@ -237,12 +243,15 @@ module mrs_modmuladd #(
   );
 
   // scaled z = (D * B + C) * 2^(31-n)
-  logic [63:0] z;
+  logic [63:0]                   z;
+  logic [SLICES-1:0][32+SLICE:0] z_products;
+
+  assign z_products = product.product;
 
   always_comb begin
     z = 64'(product.c);
     for (int k = 0; k < SLICES; k++) begin
-      z = z + (64'(product.product[k]) << (k * SLICE));
+      z = z + (64'(z_products[k]) << (k * SLICE));
     end
 
     sum_next.side = product.side;
@@ -263,13 +272,16 @@ module mrs_modmuladd #(
   );
 
   // quotient multiply, (z >> (n - 1)) times each digit of mu
-  logic [SLICES*SLICE-1:0] mu_digits;
+  logic [SLICES*SLICE-1:0]       mu_digits;
+  logic [SLICES-1:0][33+SLICE:0] mu_products;
 
   always_comb begin
     mu_digits = (SLICES * SLICE)'(sum.mu);
     for (int k = 0; k < SLICES; k++) begin
-      estimate_next.product[k] = sum.z[63:30] * mu_digits[k*SLICE +: SLICE];
+      mu_products[k] = sum.z[63:30] * mu_digits[k*SLICE +: SLICE];
     end
+
+    estimate_next.product = mu_products;
 
     estimate_next.side = sum.side;
     estimate_next.z_low = 33'(sum.z >> sum.shift);
@@ -287,12 +299,15 @@ module mrs_modmuladd #(
   );
 
   // q, bits 66:34 of the quotient product
-  logic [67:0] estimate_sum;
+  logic [67:0]                   estimate_sum;
+  logic [SLICES-1:0][33+SLICE:0] estimate_products;
+
+  assign estimate_products = estimate.product;
 
   always_comb begin
     estimate_sum = '0;
     for (int k = 0; k < SLICES; k++) begin
-      estimate_sum = estimate_sum + (68'(estimate.product[k]) << (k * SLICE));
+      estimate_sum = estimate_sum + (68'(estimate_products[k]) << (k * SLICE));
     end
 
     quotient_next.side = estimate.side;
@@ -313,12 +328,15 @@ module mrs_modmuladd #(
 
   // q * m modulo 2^33, one product per digit of m
   logic [SLICES*SLICE-1:0] m_digits;
+  logic [SLICES-1:0][32:0] m_products;
 
   always_comb begin
     m_digits = (SLICES * SLICE)'(quotient.m);
     for (int k = 0; k < SLICES; k++) begin
-      multiple_next.product[k] = (quotient.q * m_digits[k*SLICE +: SLICE]) << (k * SLICE);
+      m_products[k] = (quotient.q * m_digits[k*SLICE +: SLICE]) << (k * SLICE);
     end
+
+    multiple_next.product = m_products;
 
     multiple_next.side = quotient.side;
     multiple_next.z_low = quotient.z_low;
@@ -336,12 +354,15 @@ module mrs_modmuladd #(
   );
 
   // remainder below 3m
-  logic [32:0] difference;
+  logic [32:0]             difference;
+  logic [SLICES-1:0][32:0] multiples;
+
+  assign multiples = multiple.product;
 
   always_comb begin
     difference = multiple.z_low;
     for (int k = 0; k < SLICES; k++) begin
-      difference = difference - multiple.product[k];
+      difference = difference - multiples[k];
     end
 
     remainder_next.side = multiple.side;

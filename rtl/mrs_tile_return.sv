@@ -136,9 +136,20 @@ module mrs_tile_return
     end
   end
 
-  // an injected word must find the return free, and five words leave before the next frame's
+  // An injected word must find the return free, and five words leave before the next frame's.
+  // The checks start once the tile's reset has been seen: before that every register may hold
+  // any value. The flag has an initial value, is read only here and leaves synthesis with the
+  // assertions.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(inject && n_ret_valid));
       assert (!(inject_start && phase != '0));
     end
