@@ -15,3 +15,7 @@ include tests/unit/unit.mk
 ci:
 	.ci/steps.sh
 include scripts/scripts.mk
+
+# both levels to GDS and hand-off views, the sign-off command on each in full, and the own scripts
+signoff:
+	flow/signoff.sh

@@ -28,7 +28,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+# Timing views are written without the input driver, because write_timing_model counts the
+# clock port's driver into every arc.
+if {![info exists ::mrs_timing_view] || !$::mrs_timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

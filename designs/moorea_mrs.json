@@ -30,7 +30,7 @@
   "model": null,
   "macros": ["mrs_tile"],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/moorea_mrs_func.sdc"]},
+  "flow": {"config": "flow/moorea_mrs.mk", "sdc": ["constraints/moorea_mrs_func.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -14,7 +14,7 @@ foreach tile $tiles {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 
 # the strip tree's root, which the trunk feeds later from the tap beside tile 1
 set strip_roots {}
@@ -56,7 +56,6 @@ lappend trunk strip_tap strip_top pair_0
 
 set trunk_cell BUFx12f_ASAP7_75t_L
 set leaf_cell BUFx12f_ASAP7_75t_L
-set master [$db findMaster $trunk_cell]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set clock_box [[[lindex $tiles 0] findITerm clk_core] getBBox]
@@ -106,7 +105,7 @@ proc opening_rows {position} {
   lsort -integer -decreasing $rows
 }
 
-# nodes, each on its own row of its opening, centred on the tiles' clock pins
+# nodes, each on its own row of its opening, in the middle of the strap gap
 set used [dict create]
 set nodes [dict create]
 foreach {name position driver} $trunk {
@@ -140,20 +139,17 @@ for {set index 0} {$index < 16} {incr index} {
 }
 
 # The strip tree hangs below the tap through delay buffers, so that its registers are
-# clocked with those of tile 1. The tile's own insertion delay is its Liberty's clock
-# tree path.
+# clocked with those of tile 1. The tile's insertion delay is taken as its Liberty's late
+# clock tree path, because the flow balances late arrivals and flat timing of the stack puts
+# the tile's registers well after the middle of the view's early and late paths.
 proc tile_insertion {lib_file} {
   set text [read [set file [open $lib_file]]]
   close $file
-  set values {}
-  foreach kind {min max} {
-    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[-0-9.\]+)."
-    if {![regexp $pattern $text -> value]} {
-      error "no ${kind}_clock_tree_path in $lib_file"
-    }
-    lappend values $value
+  set pattern "timing_type : max_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[-0-9.\]+)."
+  if {![regexp $pattern $text -> value]} {
+    error "no max_clock_tree_path in $lib_file"
   }
-  expr {([lindex $values 0] + [lindex $values 1]) / 2}
+  return $value
 }
 set insertion [dict create slow [tile_insertion $::env(FLOW_TILE_LIB_SLOW)] fast [tile_insertion $::env(FLOW_TILE_LIB_FAST)]]
 
@@ -313,7 +309,7 @@ while {$trimmed < 20} {
 }
 
 # the trunk is built and stays as it is, with three times the spacing on its long layers
-create_ndr -name clock_trunk -spacing {M6:0.096 M7:0.096}
+create_ndr -name clock_trunk -spacing {M6 0.096 M7 0.096}
 foreach net [$block getNets] {
   set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
   if {$driver ne "" && [regexp {^clk_(trunk|strip_delay)_} [$driver getName]]} {

@@ -16,4 +16,4 @@ gui::set_display_controls "Misc/Scale bar" visible true
 save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] \
   -resolution 0.5 $reports/${stage}_die.png
 save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [expr {$strip_top + 2000}]] {ord::dbu_to_microns $value}] \
-  -resolution 0.1 $reports/${stage}_strip.png
+  -resolution 0.15 $reports/${stage}_strip.png

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# make signoff: both levels from their committed scripts to GDS and hand-off views, the sign-off
+# command on each level with every check in every mode, and the project's own scripts. Every step
+# runs even when one before it fails, and the last line counts them. Only SIGNOFF PASS counts as a
+# passed sign-off run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+logs=build/signoff-all
+mkdir -p "$logs"
+rm -f "$logs"/*.result
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$logs/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee "$logs/$name.result"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee "$logs/$name.result"
+    tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+signoff_level() {
+  local config=$1 out=$2
+  local copy=$logs/$(basename "$out").out
+  signoff run "$config" -j "$jobs" --out "$out" 2>&1 | tee "$copy"
+  [[ $(grep -E '^SIGNOFF ' "$copy" | tail -n 1) == "SIGNOFF PASS"* ]]
+}
+
+step tile_build make mrs_tile-gds mrs_tile-views mrs_tile-handoff
+step tile_signoff signoff_level signoff/mrs_tile.toml build/signoff/mrs_tile
+step top_build make moorea_mrs-final moorea_mrs-handoff
+step top_signoff signoff_level signoff/moorea_mrs.toml build/signoff/moorea_mrs
+step own_checks make own-checks
+
+grep -h -E '^SIGNOFF ' "$logs/tile_signoff.log" "$logs/top_signoff.log" 2>/dev/null | sed 's/^/verdict: /'
+grep -h -E '^own-checks: ' "$logs/own_checks.log" 2>/dev/null
+passed=$(cat "$logs"/*.result | grep -c '^PASS')
+failed=$(cat "$logs"/*.result | grep -c '^FAIL')
+echo
+echo "$passed passed, $failed failed"
+((failed == 0))
