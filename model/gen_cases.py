@@ -56,13 +56,21 @@ CASES = (
 class ScrambledCase:
     name: str
     seed: int
+    pinned: tuple = ()
 
+
+# Y digit indices that the first three images leave without effect in these tiles
+PINNED_Y = (
+    (4, {"idx_y": 8, "c_from_y": True}),
+    (11, {"idx_y": 5, "c_from_y": True}),
+)
 
 # random control words and constants in every tile, checked against the tile model alone
 SCRAMBLED = (
     ScrambledCase("scrambled_1", 21),
     ScrambledCase("scrambled_2", 22),
     ScrambledCase("scrambled_3", 23),
+    ScrambledCase("scrambled_4", 24, PINNED_Y),
 )
 
 ALL_CASES = CASES + SCRAMBLED
@@ -158,7 +166,7 @@ def describe_tile(number, config):
 
 def build_scrambled_case(case):
     rng = random.Random(case.seed)
-    configs, coefficients = scrambled_case(rng, COEFFICIENTS)
+    configs, coefficients = scrambled_case(rng, COEFFICIENTS, case.pinned)
     image = image_from_configs(configs)
     if decode_image(image) != configs:
         raise RuntimeError(f"case {case.name}: the image does not decode to its tile constants")
@@ -168,7 +176,11 @@ def build_scrambled_case(case):
 
     lines = [GENERATED, "", f"case {case.name}", f"coefficients {COEFFICIENTS}",
              "The image gives every tile a random control word and random constants, so the expected",
-             "results come from the tile model and not from a basis.", ""]
+             "results come from the tile model and not from a basis."]
+    for number, fields in case.pinned:
+        settings = " ".join(f"{name} {int(value)}" for name, value in fields.items())
+        lines.append(f"Tile {number} is drawn with {settings} set in advance.")
+    lines.append("")
     for number, config in enumerate(configs, 1):
         lines.append(describe_tile(number, config))
 

@@ -4,7 +4,7 @@ module moorea_mrs_tb;
 
   import mrs_pkg::*;
 
-  localparam int CASES = 8;
+  localparam int CASES = 9;
   localparam int BASIS_CASES = 5;
   localparam int VECTORS = 128;
   localparam int IN_BITS = 32 * WORDS;
@@ -45,6 +45,7 @@ module moorea_mrs_tb;
   localparam int SCRAMBLED_1 = 5;
   localparam int SCRAMBLED_2 = 6;
   localparam int SCRAMBLED_3 = 7;
+  localparam int SCRAMBLED_4 = 8;
 
   // ports
   logic clk_core;
@@ -1380,8 +1381,13 @@ module moorea_mrs_tb;
     wait_status(ACCEPTING, 1, 400, "STATUS.ACCEPTING after rst_n with CTRL.LOAD set");
     push_words(SCRAMBLED_3, 0, CHAIN_WORDS);
     load_end(1);
-    drive_start(SCRAMBLED_3, VECTORS, 30, 12);
-    drain("third scrambled image after a core reset");
+
+    // the third image in full and partly again, then the fourth loaded under that traffic
+    accepted_before = accepted;
+    drive_start(SCRAMBLED_3, VECTORS + 32, 30, 12);
+    wait_accepted(accepted_before + VECTORS + random_below(24), (VECTORS + 32) * (FRAME_CYCLES + 12), "traffic on the third scrambled image");
+    reload_with_traffic(SCRAMBLED_4, VECTORS, 30, 12, 0);
+    drain("fourth scrambled image after a reload under traffic");
   endtask
 
   // case files
@@ -1411,6 +1417,7 @@ module moorea_mrs_tb;
     case_names[SCRAMBLED_1] = "scrambled_1";
     case_names[SCRAMBLED_2] = "scrambled_2";
     case_names[SCRAMBLED_3] = "scrambled_3";
+    case_names[SCRAMBLED_4] = "scrambled_4";
     foreach (image_words[i]) image_words[i] = '1;
     foreach (expected_words[i]) expected_words[i] = '1;
     foreach (input_words[i]) input_words[i] = '0;
@@ -1438,7 +1445,7 @@ module moorea_mrs_tb;
   function automatic real watchdog_default(string name);
     case (name)
       "workload", "apb_reset", "sweep_core_reset": return 60.0;
-      "scrambled": return 160.0;
+      "scrambled": return 190.0;
       "latency": return 80.0;
       "protocol", "reset_min": return 220.0;
       default: return 120.0;

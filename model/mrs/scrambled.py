@@ -1,3 +1,5 @@
+from dataclasses import replace
+
 from .arith import PRIME_LIMIT, WORD_BITS, barrett_mu, next_prime
 from .basis import Q_WORDS, WORDS
 from .image import TILES, Control, Slot, TileConfig, image_from_configs
@@ -46,11 +48,13 @@ def random_control(rng, tile):
     )
 
 
-def scrambled_configs(rng):
+def scrambled_configs(rng, pinned=()):
+    # pinned holds (tile number, control fields) pairs that replace the drawn fields
+    fields = dict(pinned)
     lengths = slot_bit_lengths(rng)
     configs = []
     for tile in range(TILES):
-        control = random_control(rng, tile)
+        control = replace(random_control(rng, tile), **fields.get(tile + 1, {}))
         slots = []
         for j in range(WORDS):
             m = random_prime(rng, lengths[tile * WORDS + j])
@@ -90,7 +94,24 @@ def visible_slots(configs, probe_frames):
     return counts
 
 
-def image_faults(configs, coefficients):
+def without_y(config):
+    # Y = 0 in every written slot, as if the tile copied a zero word into its digit register
+    control = config.control
+    slots = tuple(replace(slot, c=0) if control.writes(j) else slot for j, slot in enumerate(config.slots))
+    return replace(config, control=replace(control, c_from_y=False), slots=slots)
+
+
+def y_visible(configs, tile, coefficients, results):
+    # digit register Y of a tile is visible when a zero in it changes the returned words of some coefficient
+    control = configs[tile].control
+    if not (control.c_from_y and control.written):
+        return False
+    changed = configs[:tile] + [without_y(configs[tile])] + configs[tile + 1:]
+    stack = TileStack(image_from_configs(changed))
+    return any(stack.run(words) != result for words, result in zip(coefficients, results))
+
+
+def image_faults(configs, coefficients, y_tiles=()):
     stack = TileStack(image_from_configs(configs))
     frames = [stack.frames(words) for words in coefficients]
     faults = []
@@ -104,16 +125,24 @@ def image_faults(configs, coefficients):
     for tile, count in enumerate(visible_slots(configs, frames[-PROBES:])):
         if count < VISIBLE_SLOTS:
             faults.append(f"tile {tile + 1} has {count} visible slots")
+    results = [rows[-1][:Q_WORDS] for rows in frames]
+    for number in y_tiles:
+        if not y_visible(configs, number - 1, coefficients, results):
+            faults.append(f"tile {number} has no visible Y digit")
     return faults
 
 
-def scrambled_case(rng, count):
+def pinned_y_tiles(pinned):
+    return tuple(number for number, fields in pinned if fields.get("c_from_y"))
+
+
+def scrambled_case(rng, count, pinned=()):
     # draw until every tile sees distinct frames and shows in the results, and the results are distinct
     for _ in range(ATTEMPTS):
-        configs = scrambled_configs(rng)
+        configs = scrambled_configs(rng, pinned)
         coefficients = [limit_subtrahend(configs, [MAX_WORD] * WORDS), [0] * WORDS]
         while len(coefficients) < count:
             coefficients.append(scrambled_words(configs, rng))
-        if not image_faults(configs, coefficients):
+        if not image_faults(configs, coefficients, pinned_y_tiles(pinned)):
             return configs, coefficients
     raise RuntimeError(f"no acceptable scrambled image in {ATTEMPTS} attempts")
