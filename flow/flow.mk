@@ -144,7 +144,13 @@ $(TILE_HANDOFF)/mrs_tile.gds: $(TILE)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the registers' clock latency after the clock pin, which the top's tree balances against
+$(TILE_HANDOFF)/mrs_tile_clock.rpt: $(TILE)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(TILE)/reports/6_final_clock.rpt $@
+
 mrs_tile-handoff: $(TILE_HANDOFF)/mrs_tile.lef $(TILE_HANDOFF)/mrs_tile.v $(TILE_HANDOFF)/mrs_tile.gds \
+  $(TILE_HANDOFF)/mrs_tile_clock.rpt \
   $(foreach corner,$(TILE_CORNERS),$(TILE_HANDOFF)/mrs_tile_$(corner).lib $(TILE_HANDOFF)/mrs_tile_$(corner).spef) \
   $(foreach mode,func shift,$(TILE_HANDOFF)/mrs_tile_$(mode).sdc)
 

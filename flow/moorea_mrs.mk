@@ -8,9 +8,10 @@ MOOREA_NETLIST ?= $(MOOREA)/1_synth.v
 MOOREA_TILE_LEF ?= build/mrs_tile/views/mrs_tile.lef
 MOOREA_TILE_LIB_SLOW ?= build/mrs_tile/views/mrs_tile_slow.lib
 MOOREA_TILE_LIB_FAST ?= build/mrs_tile/views/mrs_tile_fast.lib
+MOOREA_TILE_CLOCK ?= build/mrs_tile/reports/6_final_clock.rpt
 MOOREA_SDC ?= constraints/moorea_mrs_func.sdc
 
-MOOREA_VIEWS := $(MOOREA_TILE_LEF) $(MOOREA_TILE_LIB_SLOW) $(MOOREA_TILE_LIB_FAST)
+MOOREA_VIEWS := $(MOOREA_TILE_LEF) $(MOOREA_TILE_LIB_SLOW) $(MOOREA_TILE_LIB_FAST) $(MOOREA_TILE_CLOCK)
 MOOREA_SETUP := flow/common/platform.tcl flow/common/scan.tcl flow/common/reports.tcl flow/moorea_mrs/setup.tcl \
   $(MOOREA)/stamps/views $(MOOREA_SDC) /opt/signoff/sdc.tcl
 
@@ -30,7 +31,7 @@ define moorea_stage
 	@start=$$(date +%s); \
 	if ! env FLOW_BUILD=$(MOOREA) FLOW_INPUT=$(2) FLOW_THREADS=$(MOOREA_THREADS) FLOW_SDC=$(MOOREA_SDC) \
 	    FLOW_TILE_LEF=$(MOOREA_TILE_LEF) FLOW_TILE_LIB_SLOW=$(MOOREA_TILE_LIB_SLOW) \
-	    FLOW_TILE_LIB_FAST=$(MOOREA_TILE_LIB_FAST) $(3) taskset -c $(MOOREA_CPUS) \
+	    FLOW_TILE_LIB_FAST=$(MOOREA_TILE_LIB_FAST) FLOW_TILE_CLOCK=$(MOOREA_TILE_CLOCK) $(3) taskset -c $(MOOREA_CPUS) \
 	    openroad -no_init -no_splash -threads $(MOOREA_THREADS) $(4) -exit flow/moorea_mrs/$(1).tcl \
 	    > $(MOOREA)/logs/$(or $(5),$(1)).log 2>&1; then \
 	  tail -n 30 $(MOOREA)/logs/$(or $(5),$(1)).log; rm -f $@; exit 1; fi; \
@@ -102,7 +103,7 @@ $(MOOREA)/stamps/images_%: $(MOOREA)/%.odb flow/moorea_mrs/images.tcl FORCE
 	$(call stamp,images)
 $(MOOREA)/reports/%_die.png: $(MOOREA)/stamps/images_%
 	rm -f $(MOOREA)/reports/$*_die.png $(MOOREA)/reports/$*_strip.png
-	$(call moorea_stage,images,$<,QT_QPA_PLATFORM=offscreen,-gui)
+	$(call moorea_stage,images,$(MOOREA)/$*.odb,QT_QPA_PLATFORM=offscreen,-gui)
 	@test -s $(MOOREA)/reports/$*_die.png && test -s $(MOOREA)/reports/$*_strip.png
 
 moorea_mrs-clean:

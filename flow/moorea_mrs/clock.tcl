@@ -139,19 +139,29 @@ for {set index 0} {$index < 16} {incr index} {
 }
 
 # The strip tree hangs below the tap through delay buffers, so that its registers are
-# clocked with those of tile 1. The tile's insertion delay is taken as its Liberty's late
-# clock tree path, because the flow balances late arrivals and flat timing of the stack puts
-# the tile's registers well after the middle of the view's early and late paths.
-proc tile_insertion {lib_file} {
-  set text [read [set file [open $lib_file]]]
+# clocked with those of tile 1. Their mean must meet the mean of tile 1's registers, which
+# follow its clock pin by the mean register latency in the tile's own final clock report.
+# The view's clock tree paths were 20 to 55 ps short of the registers that flat timing of
+# the stack found, and left the strip early. Both sides are compared midway between early
+# and late arrival, as the report gives it.
+proc tile_latency {report corner} {
+  set text [read [set file [open $report]]]
   close $file
-  set pattern "timing_type : max_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[-0-9.\]+)."
-  if {![regexp $pattern $text -> value]} {
-    error "no max_clock_tree_path in $lib_file"
+  if {![regexp -line "^$corner registers \\d+ .*latency_mean_ps (\[-0-9.\]+)" $text -> value]} {
+    error "no $corner register latency in $report"
   }
   return $value
 }
-set insertion [dict create slow [tile_insertion $::env(FLOW_TILE_LIB_SLOW)] fast [tile_insertion $::env(FLOW_TILE_LIB_FAST)]]
+set tile_mean [tile_latency $::env(FLOW_TILE_CLOCK) slow]
+puts "tile registers [format %.1f $tile_mean] ps after the tile's clock pin at slow ($::env(FLOW_TILE_CLOCK))"
+
+proc mid_arrival {pin_name corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  if {![dict exists $times clk_core $corner]} {
+    return ""
+  }
+  sta::time_sta_ui [dict get $times clk_core $corner]
+}
 
 # clock pins of the strip's registers on clk_core, once the clock reaches them
 proc strip_clock_pins {} {
@@ -168,7 +178,7 @@ proc strip_clock_pins {} {
 proc strip_mean {corner} {
   set total 0.0
   foreach pin $::strip_pins {
-    set time [latest_arrival $pin $corner clk_core]
+    set time [mid_arrival $pin $corner]
     if {$time eq ""} {
       error "no clock at $pin"
     }
@@ -190,7 +200,7 @@ while {1} {
   if {$pads == 0} {
     set strip_pins [strip_clock_pins]
   }
-  set target [expr {[latest_arrival u_tile_01/clk_core slow clk_core] + [dict get $insertion slow]}]
+  set target [expr {[mid_arrival u_tile_01/clk_core slow] + $tile_mean}]
   set mean [strip_mean slow]
   set error [expr {$target - $mean}]
   puts [format "strip delay buffers %d: strip registers %.1f ps, tile 1 registers %.1f ps at slow" $pads $mean $target]
