@@ -156,6 +156,7 @@ set tile_mean [tile_latency $::env(FLOW_TILE_CLOCK) slow]
 puts "tile registers [format %.1f $tile_mean] ps after the tile's clock pin at slow ($::env(FLOW_TILE_CLOCK))"
 
 proc mid_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
   if {![dict exists $times clk_core $corner]} {
     return ""
