@@ -60,7 +60,8 @@ and the test or run that covers it.
      - Tile port budgets allow 50 ps of neighbour clock offset at FF, and each tile pads its input hold paths.
      - tile sign-off timing with those budgets, and the flat timing script at SS and FF across all fifteen
        channels
-     - budgets in constraints/mrs_tile_func.sdc; timing open until the routed stack is timed flat
+     - passes: flat timing of the routed stack of commit f188a64 reads the tiles' clock pins within 7.8 ps
+       of their neighbours at SS, and hold of +73.7 ps at FF on the worst channel (tiles 8 to 9)
    * - R6
      - The strip's port registers see about 415 ps of clock latency at SS, counted against the 400 ps output
        delay (889 − 400 − 27 = 462 ps left, 520 ps needed).
@@ -69,7 +70,8 @@ and the test or run that covers it.
        insertion delay is not spent from the port delays. The port registers stay within the port skew window.
      - top sign-off timing (port budgets and port skew) in func and shift, and the insertion delay in the
        integration notes
-     - open until the routed top is signed off
+     - passes: the top's sign-off run on the layout of commit f188a64 meets the port budgets in func and shift,
+       with the clk_core port registers within 10.3 ps of their mean at SS (window 44.45 ps)
    * - R7
      - With one reset register per tile, tile k leaves reset k − 1 cycles after tile 1, not k cycles as the
        plan said.

@@ -662,7 +662,8 @@ margin over the derived values.
 Floorplan
 ---------
 
-The figures below are plan estimates. The outline is fixed at RTL freeze.
+The figures below are the plan's estimates. The design is built to the outline in section Outline at RTL
+freeze.
 
 .. list-table::
    :header-rows: 1
@@ -696,11 +697,35 @@ The figures below are plan estimates. The outline is fixed at RTL freeze.
      - about 126 × 780 um
      - 122 + 2·2 wide, 28 + 16·41 + 15·6 + 4 = 778 tall
 
-The trial netlist is larger than the plan. Synthesis of the tile at LANES = 1 gives 29,412 cells with 4,075 um2
-of cell area after the scan swap (runs/lanes_trial.rst and the tile flow's floorplan report), so the floorplan
-script sizes the tile at 144.45 × 48.87 um (a 143.37 × 47.79 um core at 59.5% utilization), and the die that
-follows is about 148 × 904 um. Both are derived again by the same scripts at RTL freeze, when the outline is
-fixed.
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 25e5b78. Later RTL changes need a reason from a report, a review or a failing test.
+The frozen tile synthesizes to 29,419 cells with 4,095.0 um2 of cell area after the scan swap, which is larger
+than the plan, so the outline comes from the cell area at 60% utilization and a 3:1 aspect, rounded to whole rows
+and sites by the tile's floorplan script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Size
+     - Area
+   * - tile core
+     - 143.37 × 47.79 um
+     - 6,851.7 um2 (59.77% utilization)
+   * - tile die
+     - 144.45 × 48.87 um
+     - 7,059.3 um2
+   * - die
+     - 148.77 × 907.2 um
+     - 134,964 um2
+
+The utilization is cell area over the tile's core, as scripts/utilization.tcl measures it on the tile's floorplan
+(make scripts-tile-utilization, on the floorplan of commit 25e5b78). The die is the tile's width with 2.16 um at
+each side. In height it holds the south strip (28.08 um), sixteen tiles at a pitch of 55.08 um with 6.21 um
+channels, and a north margin of 4.05 um (the top's floorplan report).
 
 The tiles stand in one column above the south strip. In the strip the queue and serializer sit above the input
 pins, the collector above the output pins, and the APB slave and the synchronizers at the west. Inside a tile the

@@ -100,6 +100,33 @@ picoseconds.
      - not run
      - 1,234
      - facb93e*, build/signoff/moorea_mrs/report.json
+   * - mrs_tile, second pass at RTL freeze
+     - GDS, SIGNOFF PASS
+     - +7.6
+     - 0
+     - +6.2
+     - 0
+     - 0 (11,663 stock markers)
+     - 4,426 (65%)
+     - f188a64, runs/second_pass.rst
+   * - moorea_mrs, strip balanced to the view's clock tree path
+     - routed, GDS
+     - +29.7
+     - 0
+     - +2.7
+     - 0
+     - 0 router violations
+     - 1,239 (top cells)
+     - 77a9581, stack skew 100.7 ps (runs/second_pass.rst)
+   * - moorea_mrs, strip balanced to the tile registers' mean
+     - GDS, all checks pass but record
+     - +29.2
+     - 0
+     - +2.9
+     - 0
+     - 0 (177,441 stock markers)
+     - 1,239 (top cells)
+     - f188a64, runs/second_pass.rst
 
 Records of the runs
 -------------------
@@ -133,21 +160,24 @@ digits that the standard configuration image never uses in that tile, because ea
 Three generated images with random roles and constants per tile, checked against the tile-by-tile model, and a
 bound on when STATUS.ACCEPTING may rise after a core reset, raised it to 28 of 30, with coverage at 100% of lines
 and 99.25% of branches (signoff run --only mutants,coverage on the bench of commit 7526d8b). Two survivors of the
-first draw remain: a digit-index compare in tiles 4 and 11 for a value that none of the three images gives them.
+first draw remained: a digit-index compare in tiles 4 and 11 for a value that none of the three images gives them.
+A fourth image (scrambled_4) sets those digits in tiles 4 and 11 and is loaded under traffic in test=scrambled,
+which caught both: 30 of 30 on the layouts of f188a64.
 Of the control draw, five survive: the tile 15 output's first flag and the tile 9 result's first flag without a
 valid, the core-reset refusal at the setup edge of a push (the specification allows the same outcome one pclk
 cycle later), one extra chain shift in the cycle a reset starts, and the serializer's count during reset. Each
-was worked through against the specification, and none changes a port.
+survivor's effect was analysed against the specification, and no simulation confirms the analysis. By that
+analysis none of them changes a top port under inputs that the specification allows. The two first flags differ
+only between tiles, and only on a cycle whose valid bit is low. The extra chain shift falls in the cycle of the
+reset edge, which the interface allows, and a full load follows before in_ready rises. The serializer's count
+reaches its reset value within 15 cycles, well inside the 24-cycle minimum of rst_n. The core-reset refusal
+gives the trace that a correct design gives when the pclk view of rst_n sets one edge later, which the
+specification allows.
 
 What failed or was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's first full sign-off run failed only on structure: n_fwd_data[31] is a constant zero without an
-[[allow]] entry, and the scan stitch left the RTL's tie-low cells beside the last flop of each chain on
-n_scan_out. Both were fixed, and the third run gave SIGNOFF PASS at +11.4 ps setup and +5.6 ps hold
-(runs/mrs_tile_first_pass.rst). The top's last run fails on gate-level simulation (the tile's return assertion
-fires from a random start before reset has reached the tile), on the tile LEF that changed after the top was
-laid out, and on the levels check. DRC and LVS were not run at the top,
-and the top was routed on tile views written from the tile's clock-tree stage. The project's own scripts pass
-except the stack skew (120.9 ps against 100 ps) and the four-state simulation, which Icarus cannot build.
-Every item stands in signoff/pending.
+The first pass left the top failing on gate-level simulation, on the tile LEF and on levels, with DRC and LVS
+not run, the stack skew at 120.9 ps and no four-state simulation. The second pass at RTL freeze
+(runs/second_pass.rst) cleared all of them. Its last full top run failed only on record, because runs/signoff.csv
+held no row for the top yet. The five control survivors above stand.
