@@ -225,7 +225,28 @@ power at TT 54.46 mW, 52.36 mW of it in the sixteen tiles. The levels check coun
 levels. Both levels were then run once more with --record, the tile first, so that the top's levels check finds
 the tile's run:
 
-RECORD_RUNS
+.. code-block:: text
+
+   SIGNOFF PASS mrs_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS moorea_mrs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+runs/signoff.csv holds the figures of those two runs. The tile was run once more after its own bench joined its
+mutants check (below), and that run compares its figures with the recorded ones.
+
+Tile mutants
+~~~~~~~~~~~~
+
+A mutant of the tile sits in all sixteen tiles of the top-level bench, and four of the tile's draw survived there
+(28 of 30 and 18 of 20): an inverted bit of the input tag register, which cancels over sixteen tiles, a stuck bit
+of the leading-zero count, and the lost resets of the sum stage's valid bit and of the output's valid bit. The
+tile bench (tests/tile/mrs_tile_tb.sv) now joins the tile's sign-off as an extra bench. It checks the tag of every
+word on one tile, moduli of every bit length from 2 to 31, and the valid outputs through six resets cut into
+back-to-back traffic. A run of lock, design, bench, coverage and mutants on the tile then gave 29 of 30 and 20 of
+20, with 100% of lines and branches. The one survivor changes the leading-zero count only for a modulus of 0,
+which the specification does not allow (every prime lies between 3 and 2^31 − 1). An extra bench does not count
+at a release, where the top-level bench alone gives the tile 28 of 30 and 18 of 20.
+
+TILE_FINAL
 
 What failed or was not run
 --------------------------

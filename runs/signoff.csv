@@ -1,17 +1,34 @@
 name,figure,value
+moorea_mrs,bench_cycles_per_coefficient,11
+moorea_mrs,bench_latency_cycles,408
+moorea_mrs,bench_steady_from_ns,22114.8
+moorea_mrs,bench_steady_to_ns,25460.1
+moorea_mrs,cell_area_um2,1238.66
+moorea_mrs,core_area_um2,132688
+moorea_mrs,die_area_um2,134964
+moorea_mrs,excepted_endpoints,164
+moorea_mrs,exceptions,22
+moorea_mrs,hold_slack_ns,0.002934
+moorea_mrs,max_delays_ns,0.889
+moorea_mrs,period_ns,0.889
+moorea_mrs,power_mw,54.4593
+moorea_mrs,setup_slack_ns,0.029178
+moorea_mrs,synth_cells,5397
+moorea_mrs,timed_endpoints,12272
+moorea_mrs,wire_length_um,80230.4
 mrs_tile,bench_cycles_per_coefficient,11
 mrs_tile,bench_latency_cycles,408
 mrs_tile,bench_steady_from_ns,22114.8
 mrs_tile,bench_steady_to_ns,25460.1
-mrs_tile,cell_area_um2,4451.52
+mrs_tile,cell_area_um2,4426.34
 mrs_tile,core_area_um2,6851.65
 mrs_tile,die_area_um2,7059.27
 mrs_tile,excepted_endpoints,0
 mrs_tile,exceptions,2
-mrs_tile,hold_slack_ns,0.005564
+mrs_tile,hold_slack_ns,0.00618
 mrs_tile,period_ns,0.889
-mrs_tile,power_mw,3.24769
-mrs_tile,setup_slack_ns,0.011386
-mrs_tile,synth_cells,29412
+mrs_tile,power_mw,3.27251
+mrs_tile,setup_slack_ns,0.007636
+mrs_tile,synth_cells,29419
 mrs_tile,timed_endpoints,15472
-mrs_tile,wire_length_um,139124
+mrs_tile,wire_length_um,138991

@@ -1,6 +1,11 @@
 include = "signoff/mrs_tile.limits.toml"
 design = "designs/mrs_tile.json"
 
+[[extra_bench]]
+top = "mrs_tile_tb"
+files = ["tests/tile/mrs_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mrs_tile_func.sdc"]

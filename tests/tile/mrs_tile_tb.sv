@@ -17,6 +17,21 @@ module mrs_tile_tb;
     31'd1073741827, 31'd131071, 31'd5, 31'd998244353, 31'd1000000007
   };
 
+  // the smallest and the largest prime of every bit length from 2 to 31
+  localparam int LENGTHS = 30;
+  localparam logic [30:0] PRIMES_LOW [LENGTHS] = '{
+    31'd3, 31'd5, 31'd11, 31'd17, 31'd37, 31'd67, 31'd131, 31'd257, 31'd521, 31'd1031,
+    31'd2053, 31'd4099, 31'd8209, 31'd16411, 31'd32771, 31'd65537, 31'd131101, 31'd262147, 31'd524309, 31'd1048583,
+    31'd2097169, 31'd4194319, 31'd8388617, 31'd16777259, 31'd33554467, 31'd67108879, 31'd134217757, 31'd268435459,
+    31'd536870923, 31'd1073741827
+  };
+  localparam logic [30:0] PRIMES_HIGH [LENGTHS] = '{
+    31'd3, 31'd7, 31'd13, 31'd31, 31'd61, 31'd127, 31'd251, 31'd509, 31'd1021, 31'd2039,
+    31'd4093, 31'd8191, 31'd16381, 31'd32749, 31'd65521, 31'd131071, 31'd262139, 31'd524287, 31'd1048573, 31'd2097143,
+    31'd4194301, 31'd8388593, 31'd16777213, 31'd33554393, 31'd67108859, 31'd134217689, 31'd268435399, 31'd536870909,
+    31'd1073741789, 31'd2147483647
+  };
+
   logic clk_core;
   logic s_rst_n;
   logic [32*LANES-1:0] s_fwd_data;
@@ -119,12 +134,16 @@ module mrs_tile_tb;
   logic [30:0] addend [WORDS];
   logic [31:0] control;
 
-  function automatic logic [33:0] barrett_mu(logic [30:0] m);
+  function automatic int bit_length(logic [30:0] m);
     int n;
-    logic [127:0] power;
     n = 0;
     for (int i = 0; i < 31; i++) if (m[i]) n = i + 1;
-    power = 128'd1 << (n + 33);
+    return n;
+  endfunction
+
+  function automatic logic [33:0] barrett_mu(logic [30:0] m);
+    logic [127:0] power;
+    power = 128'd1 << (bit_length(m) + 33);
     return 34'(power / {97'd0, m});
   endfunction
 
@@ -137,7 +156,18 @@ module mrs_tile_tb;
     return 32'(z % {97'd0, m});
   endfunction
 
-  task automatic make_segment(bit ret);
+  // moduli of every bit length in turn, starting at a random one
+  int next_length;
+  bit length_checked [32];
+
+  function automatic logic [30:0] next_prime();
+    int index;
+    index = next_length % LENGTHS;
+    next_length++;
+    return random_below(2) == 0 ? PRIMES_LOW[index] : PRIMES_HIGH[index];
+  endfunction
+
+  task automatic make_segment(bit ret, bit sweep);
     logic [127:0] record;
     logic [3:0] idx_x;
     logic [3:0] idx_y;
@@ -145,7 +175,7 @@ module mrs_tile_tb;
     idx_y = 4'(random_below(WORDS));
     control = {9'd0, ret, 3'(random32()), idx_y, idx_x, 11'(random32())};
     for (int j = 0; j < WORDS; j++) begin
-      modulus[j] = PRIMES[random_below(WORDS)];
+      modulus[j] = sweep ? next_prime() : PRIMES[random_below(WORDS)];
       if (!control[j] && random_below(2) == 0) begin
         multiplier[j] = 31'd1;
         addend[j] = 31'd0;
@@ -178,7 +208,7 @@ module mrs_tile_tb;
       chain_model[0] = data_model;
       chain_known[0] = 1;
     end
-    strobe_model = s_cfg_valid && s_rst_n;
+    strobe_model = s_cfg_valid && rst_sampled;
     data_model = s_cfg_data;
   end
 
@@ -195,6 +225,10 @@ module mrs_tile_tb;
   end
 
   task automatic push_segment(int gap_percent);
+    int leaving;
+    bit chain_full;
+    leaving = cfg_leaving_checked;
+    chain_full = chain_known[TILE_CFG_WORDS-1];
     for (int i = TILE_CFG_WORDS - 1; i >= 0; i--) begin
       while (random_below(100) < gap_percent) begin
         @(negedge clk_core);
@@ -209,6 +243,9 @@ module mrs_tile_tb;
     s_cfg_valid = 1'b0;
     s_cfg_data = random32();
     repeat (3) @(negedge clk_core);
+    if (chain_full && cfg_leaving_checked - leaving != TILE_CFG_WORDS) begin
+      fail($sformatf("%0d words seen leaving on n_cfg, %0d expected", cfg_leaving_checked - leaving, TILE_CFG_WORDS));
+    end
   endtask
 
   // frames in and out, checked in order
@@ -222,6 +259,7 @@ module mrs_tile_tb;
   int latency_first;
   int frames_out;
   bit fwd_check;
+  int traffic_left;
 
   task automatic send_frame(bit narrow_x);
     logic [31:0] words [WORDS];
@@ -264,6 +302,12 @@ module mrs_tile_tb;
 
       // pin to pin counts from the edge that would have driven word 0 onto s_fwd
       if (step == 0) frame_start.push_back(cycle);
+
+      // a reset cuts the traffic, possibly within a frame
+      if (traffic_left > 0) begin
+        traffic_left--;
+        if (traffic_left == 0) return;
+      end
     end
   endtask
 
@@ -309,8 +353,11 @@ module mrs_tile_tb;
       if (n_fwd_valid && out_word < FRAME_CYCLES) begin
         if (n_fwd_tag !== out_tag_now) fail($sformatf("n_fwd_tag %0d, %0d expected", n_fwd_tag, out_tag_now));
         for (int w = 0; w < LANES; w++) begin
-          if (LANES * out_word + w < WORDS && n_fwd_data[32*w +: 32] !== out_words[32 * (LANES * out_word + w) +: 32]) begin
-            fail($sformatf("n_fwd word %0d is %h, %h expected", LANES * out_word + w, n_fwd_data[32*w +: 32], out_words[32 * (LANES * out_word + w) +: 32]));
+          if (LANES * out_word + w < WORDS) begin
+            if (n_fwd_data[32*w +: 32] !== out_words[32 * (LANES * out_word + w) +: 32]) begin
+              fail($sformatf("n_fwd word %0d is %h, %h expected", LANES * out_word + w, n_fwd_data[32*w +: 32], out_words[32 * (LANES * out_word + w) +: 32]));
+            end
+            length_checked[bit_length(modulus[LANES * out_word + w])] = 1;
           end
         end
         out_word++;
@@ -399,6 +446,21 @@ module mrs_tile_tb;
     rst_sampled <= s_rst_n;
   end
 
+  // An edge with the tile's reset clears every valid bit, so every frame and result in flight is
+  // lost there. The checks stay on and then expect all valid outputs low until new input.
+  always @(posedge clk_core) begin
+    if (rst_sampled === 1'b0) begin
+      frame_out.delete();
+      frame_tag.delete();
+      frame_start.delete();
+      ret_frame.delete();
+      ret_tag.delete();
+      out_word = FRAME_CYCLES;
+      ret_word = Q_WORDS;
+      foreach (ret_history[i]) ret_history[i] = '0;
+    end
+  end
+
   always @(negedge clk_core) begin
     if (rst_check && n_rst_n !== rst_sampled) fail($sformatf("n_rst_n is %0d one cycle after s_rst_n was %0d", n_rst_n, rst_sampled));
     if (n_scan_en !== s_scan_en) fail("n_scan_en differs from s_scan_en");
@@ -441,9 +503,39 @@ module mrs_tile_tb;
     wait_frames();
   endtask
 
+  // Back-to-back frames fill the pipeline, then s_rst_n is low for the given number of cycles.
+  // New frames follow in the first cycle with n_rst_n high or some cycles later.
+  int resets_in_traffic;
+
+  task automatic reset_in_traffic(int length, int idle);
+    bit quiet;
+    quiet = ret_quiet;
+    traffic_left = 2 * PIN_TO_PIN + random_below(4 * FRAME_CYCLES);
+    while (traffic_left > 0) send_frame(control[20]);
+    @(negedge clk_core);
+    fwd_idle();
+    ret_quiet = 1;
+    s_rst_n = 1'b0;
+
+    // pushes at the edges where the tile is in reset must not move the chain
+    for (int i = 1; i <= length; i++) begin
+      @(negedge clk_core);
+      s_cfg_valid = 1'b1;
+      s_cfg_data = random32();
+      if (i == length) s_rst_n = 1'b1;
+    end
+    @(negedge clk_core);
+    s_cfg_valid = 1'b0;
+    if (n_rst_n !== 1'b1) fail("n_rst_n still low one cycle after s_rst_n rose");
+    ret_quiet = quiet;
+    resets_in_traffic++;
+    repeat (idle) @(negedge clk_core);
+    send_and_check(4, 30);
+  endtask
+
   initial begin
     #1;
-    #(200_000.0 * period_ns);
+    #(20_000.0 * period_ns);
     fail("watchdog: the tile bench is still running");
     finish_run();
   end
@@ -483,9 +575,13 @@ module mrs_tile_tb;
     last_first_out = 0;
     cfg_leaving_checked = 0;
     rst_sampled = 1'b0;
+    traffic_left = 0;
+    resets_in_traffic = 0;
+    foreach (length_checked[i]) length_checked[i] = 0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = {32'h2545_f491, seed} | 64'h1;
+    next_length = random_below(LENGTHS);
     period_ns = 0.889;
     void'($value$plusargs("period_ns=%f", period_ns));
     fwd_idle();
@@ -510,7 +606,7 @@ module mrs_tile_tb;
     tile_reset(4);
 
     // ret clear, frames on n_fwd and the return path passed on
-    make_segment(0);
+    make_segment(0, 1);
     push_segment(30);
     send_and_check(FRAMES, 50);
     if (frames_out > 0) begin
@@ -518,11 +614,13 @@ module mrs_tile_tb;
       if (latency_first != PIN_TO_PIN) fail($sformatf("pin-to-pin latency %0d cycles, %0d expected", latency_first, PIN_TO_PIN));
       if (latency_first > PIN_TO_PIN_LIMIT) fail($sformatf("pin-to-pin latency %0d cycles is above the limit of %0d", latency_first, PIN_TO_PIN_LIMIT));
     end
+    make_segment(0, 1);
+    push_segment(30);
+    send_and_check(FRAMES / 2, 50);
 
     // ret set, the old segment leaving on n_cfg and results on s_ret
-    make_segment(1);
+    make_segment(1, 1);
     push_segment(0);
-    if (cfg_leaving_checked != TILE_CFG_WORDS) fail($sformatf("%0d words seen leaving on n_cfg, %0d expected", cfg_leaving_checked, TILE_CFG_WORDS));
     ret_quiet = 1;
     repeat (RETURN_CYCLES + 1) @(negedge clk_core);
     ret_own = 1;
@@ -530,12 +628,23 @@ module mrs_tile_tb;
     $display("FIGURE tile_return_cycles %0d", ret_delay);
     if (ret_results != FRAMES) fail($sformatf("%0d results on s_ret, %0d expected", ret_results, FRAMES));
 
-    // reset in mid-traffic drops the frames in flight and keeps the constants
-    send_frames(4, 0);
-    repeat (random_below(PIN_TO_PIN + 8)) @(negedge clk_core);
-    tile_reset(2);
-    repeat (2 * PIN_TO_PIN) @(negedge clk_core);
-    send_and_check(8, 30);
+    // resets in mid-traffic drop the frames in flight and keep the constants
+    reset_in_traffic(1, 0);
+    reset_in_traffic(2, random_below(PIN_TO_PIN));
+    reset_in_traffic(1 + random_below(24), random_below(PIN_TO_PIN));
+
+    // the same with the return path passing traffic from the north
+    make_segment(0, 0);
+    push_segment(0);
+    ret_own = 0;
+    ret_quiet = 0;
+    reset_in_traffic(1, random_below(PIN_TO_PIN));
+    reset_in_traffic(24, 0);
+    reset_in_traffic(1 + random_below(24), random_below(PIN_TO_PIN));
+
+    for (int n = 2; n <= 31; n++) begin
+      if (!length_checked[n]) fail($sformatf("no result checked for a %0d-bit modulus", n));
+    end
 
     // scan enable passes as a wire
     @(negedge clk_core);
@@ -545,7 +654,7 @@ module mrs_tile_tb;
     s_scan_en = 1'b0;
     @(negedge clk_core);
 
-    $display("%0d frames and %0d results checked, %0d clk_core cycles", frames_out, ret_results, cycle);
+    $display("%0d frames and %0d results checked, %0d resets in traffic, %0d clk_core cycles", frames_out, ret_results, resets_in_traffic, cycle);
     finish_run();
   end
 
