@@ -119,7 +119,7 @@ picoseconds.
      - 1,239 (top cells)
      - 77a9581, stack skew 100.7 ps (runs/second_pass.rst)
    * - moorea_mrs, strip balanced to the tile registers' mean
-     - GDS, all checks pass but record
+     - GDS, SIGNOFF PASS once recorded
      - +29.2
      - 0
      - +2.9
@@ -179,5 +179,6 @@ What failed or was not run
 
 The first pass left the top failing on gate-level simulation, on the tile LEF and on levels, with DRC and LVS
 not run, the stack skew at 120.9 ps and no four-state simulation. The second pass at RTL freeze
-(runs/second_pass.rst) cleared all of them. Its last full top run failed only on record, because runs/signoff.csv
-held no row for the top yet. The five control survivors above stand.
+(runs/second_pass.rst) cleared all of them, and both levels give SIGNOFF PASS. Its first full top run failed only
+on record, because runs/signoff.csv held no row for the top yet. The five control survivors of the top and one
+of the tile stand, each with its reason.

@@ -246,11 +246,48 @@ back-to-back traffic. A run of lock, design, bench, coverage and mutants on the 
 which the specification does not allow (every prime lies between 3 and 2^31 − 1). An extra bench does not count
 at a release, where the top-level bench alone gives the tile 28 of 30 and 18 of 20.
 
-TILE_FINAL
+make signoff
+~~~~~~~~~~~~
+
+The whole sign-off was then run as one command on the built layouts (``taskset -c 0-9 make signoff
+SIGNOFF_JOBS=10``; the flow steps found every stage current and rebuilt nothing). Its summary:
+
+.. code-block:: text
+
+   PASS tile_build (0 s)
+   PASS tile_signoff (1518 s)
+   PASS top_build (2 s)
+   PASS top_signoff (1443 s)
+   FAIL own_checks (1439 s)
+   verdict: SIGNOFF PASS mrs_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   verdict: SIGNOFF PASS moorea_mrs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own-checks: 22 passed, 1 failed
+
+   4 passed, 1 failed
+
+Both levels passed in full, the record check included, with the tile's own bench in its mutants check (29 of 30
+and 20 of 20). Every own script passed on the files that sign-off judged. The one failure was the scan shift
+script's self-test, which still missed on its broken chain but for a reason that its pattern did not allow:
+
+.. code-block:: text
+
+   MISS selftest_scan_shift: failed for another reason (exit 1): MISS scan_shift_tile: chain 1 (s_scan_in[1] to
+   n_scan_out[1]) has 950 flops but inverts, so it holds an inverter or a non-inverting flop
+
+The self-test cuts a chain by putting one flop's SI on its own D net. In the frozen netlist that flop is
+addend[190], whose D net is multiplier[189], so the pattern still arrives through that register pair, inverted.
+The self-test now also accepts a chain that inverts, and passes. make own-checks was run again afterwards:
+
+.. code-block:: text
+
+   own-checks: 23 passed, 0 failed
 
 What failed or was not run
 --------------------------
 
-DRC at the top ran on 273 of its 1,365 windows, as sign-off draws them. The five control mutants that survive
+DRC at the top ran on 273 of its 1,365 windows and at the tile on 36 of its 75, as sign-off draws them. The
+tile's comparison of RTL and final netlist is not a full proof: 32 of its 11,603 compare points (sum bits of the
+multiply-add) rest on 20,000 random cycles. Both levels compare RTL and netlist with scan_en at 0 and leave the
+scan outputs out, which the scan shift simulation covers instead. The five control mutants that survive
 are listed in runs/runs.rst with the reason each stands. The timing of the stack as one netlist is the project's
 own flat timing on the flow's parasitics; sign-off times the top with the tiles' views.

@@ -202,7 +202,7 @@ SCRIPTS_EXPECT := scripts/expect_miss.sh
 selftest-scan-shift: $(SCRIPTS_MODELS) $(SCRIPTS_TILE_VIEWS)
 	@mkdir -p $(SCRIPTS_BAD)
 	@python3 scripts/break_netlist.py $(SCRIPTS_TILE_NETLIST) $(SCRIPTS_BAD)/mrs_tile_cut_chain.v --scan-input 100
-	@$(SCRIPTS_EXPECT) selftest_scan_shift $(SCRIPTS_BAD)/scan_shift.log 'chain [0-3] .*(never shows|corrupts)' \
+	@$(SCRIPTS_EXPECT) selftest_scan_shift $(SCRIPTS_BAD)/scan_shift.log 'chain [0-3] .*(never shows|corrupts|inverts)' \
 	  $(scripts_scan_shift) --name scan_shift_tile --top mrs_tile --bench scripts/scan_shift_tile_tb.sv \
 	  --netlist $(SCRIPTS_BAD)/mrs_tile_cut_chain.v --ports s_scan_in,n_scan_out --chains 4 \
 	  --build $(SCRIPTS_BAD)/scan_shift
