@@ -22,9 +22,8 @@ cycle, and each tile rewrites some words of the frame with its one modular multi
 result words back south through every tile to the strip. The strip holds a queue of four coefficients, the
 serializer that feeds tile 1, the collector that assembles the results and the APB4 slave on pclk.
 
-LANES is a constant of the package mrs_pkg. It is 1 in the planned configuration and may be set to 2 after trial
-synthesis, to the value whose tile cell count is nearest 26,000. Figures below are for LANES = 1, with the
-LANES = 2 value given where it differs. The ports and registers are specified in *MOOREA-MRS interface*.
+LANES is a constant of the package mrs_pkg. It is 1, the value that trial synthesis chose (section Floorplan).
+Figures below are for LANES = 1, with the LANES = 2 value given where it differs. The ports and registers are specified in *MOOREA-MRS interface*.
 
 Arithmetic
 ----------
@@ -662,8 +661,10 @@ margin over the derived values.
 Floorplan
 ---------
 
-The figures below are the plan's estimates. The design is built to the outline in section Outline at RTL
-freeze.
+The planned size is the LANES trial synthesis of the tile (runs/lanes_trial.rst) and the strip's synthesis.
+LANES = 1 gives 29,412 cells a tile, and LANES = 2 gives 52,661, because the second lane adds a multiply-add,
+its operand selection and a wider frame path. LANES = 1 was chosen. The outline follows from the planned cell
+area and is declared in section Outline at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -673,37 +674,40 @@ freeze.
      - Plan
      - Derivation
    * - tile cells
-     - 26,000
-     - the customer's estimate
+     - about 29,400
+     - synthesized at LANES = 1, scan flops and clock gates included
    * - tile cell area
-     - about 3,000 um2
-     - with scan flops
+     - about 4,100 um2
+     - 3,798 um2 before the scan swap, about 8% more with scan flops
    * - tile area
-     - about 5,000 um2
-     - 3,000 um2 at 60% utilization
+     - about 6,850 um2
+     - 4,100 um2 at 60% utilization
    * - tile outline
-     - 122 × 41 um, R0
-     - about 3:1, and √(3 × 5,000) = 122
+     - about 143 × 48 um, R0
+     - about 3:1, and √(3 × 6,850) = 143
    * - channel
      - 6 um, at most 10
      - 15 channels between 16 tiles
+   * - strip cells
+     - about 5,400
+     - the queue, serializer, collector, APB slave, load control and reset control, synthesized
    * - south strip
      - about 28 um tall
-     - 126 × 28 um for 12,000 cells (about 1,400 um2), about 40% utilization for the pin funnel
+     - the die's width by 28 um, for the pin funnel of the unit's 626 signal pins
    * - north margin
      - 4 um
      - tie cells of tile 16 and the scan outputs
    * - die
-     - about 126 × 780 um
-     - 122 + 2·2 wide, 28 + 16·41 + 15·6 + 4 = 778 tall
+     - about 148 × 907 um
+     - 143 + 2·2 wide, 28 + 16·49 + 15·6 + 4 = 906 tall
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at commit 25e5b78. Later RTL changes need a reason from a report, a review or a failing test.
-The frozen tile synthesizes to 29,419 cells with 4,095.0 um2 of cell area after the scan swap, which is larger
-than the plan, so the outline comes from the cell area at 60% utilization and a 3:1 aspect, rounded to whole rows
-and sites by the tile's floorplan script.
+The frozen tile synthesizes to 29,419 cells with 4,095.0 um2 of cell area after the scan swap. The outline comes
+from that cell area at 60% utilization and a 3:1 aspect, rounded to whole rows and sites by the tile's floorplan
+script.
 
 .. list-table::
    :header-rows: 1

@@ -26,15 +26,19 @@ step() {
 signoff_level() {
   local config=$1 out=$2
   local copy=$logs/$(basename "$out").out
-  signoff run "$config" -j "$jobs" --out "$out" 2>&1 | tee "$copy"
+  signoff run "$config" -j "${SIGNOFF_JOBS:-$jobs}" --out "$out" 2>&1 | tee "$copy"
   [[ $(grep -E '^SIGNOFF ' "$copy" | tail -n 1) == "SIGNOFF PASS"* ]]
 }
 
+# The tile's sign-off reads only the tile's own files, so it runs beside the top's build, which reads the
+# tile's views. The two share the machine: 6 sign-off jobs beside the top flow's 8 threads.
 step tile_build make mrs_tile-gds mrs_tile-views mrs_tile-handoff
-step tile_signoff signoff_level signoff/mrs_tile.toml build/signoff/mrs_tile
+SIGNOFF_JOBS=${SIGNOFF_SIDE_JOBS:-6} step tile_signoff signoff_level signoff/mrs_tile.toml build/signoff/mrs_tile &
+side=$!
 step top_build make moorea_mrs-final moorea_mrs-handoff
+wait $side
 step top_signoff signoff_level signoff/moorea_mrs.toml build/signoff/moorea_mrs
-step own_checks make own-checks
+step own_checks make own-checks SCRIPTS_THREADS="${SCRIPTS_THREADS:-8}"
 
 grep -h -E '^SIGNOFF ' "$logs/tile_signoff.log" "$logs/top_signoff.log" 2>/dev/null | sed 's/^/verdict: /'
 grep -h -E '^own-checks: ' "$logs/own_checks.log" 2>/dev/null

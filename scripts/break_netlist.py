@@ -45,12 +45,31 @@ def delay_clock(text, instance, stages, cell):
     return text
 
 
+def delay_flop(text, instance, stages, cell):
+    # a chain of buffers between one register's clock net and its clock pin
+    name = "\\" + instance + " " if not instance.startswith("\\") else instance + " "
+    start, end = instance_block(text, r"\w+\s+" + re.escape(name))
+    block = text[start:end]
+    clock = re.search(r"\.CLK\(([^()]*)\)", block).group(1).strip()
+    delayed = [f"selftest_flop_clock_{stage}" for stage in range(stages)]
+    changed = re.sub(r"\.CLK\([^()]*\)", lambda _: f".CLK({delayed[-1]})", block)
+    chain = "".join(f"  wire {net};\n" for net in delayed)
+    source = clock + " " if clock.startswith("\\") else clock
+    for stage, net in enumerate(delayed):
+        chain += f"  {cell} selftest_flop_delay_{stage} (.A({source}), .Y({net}));\n"
+        source = net
+    text = text[:start] + chain + changed + text[end:]
+    print(f"{instance}/CLK: {stages} x {cell} after {clock}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--scan-input", type=int, help="index of the scan flop whose SI is reconnected")
     parser.add_argument("--delay-clock", help="tile instance whose clock is delayed")
+    parser.add_argument("--delay-flop", help="register whose clock pin is delayed")
     parser.add_argument("--stages", type=int, default=24)
     parser.add_argument("--cell", default="BUFx2_ASAP7_75t_L")
     args = parser.parse_args()
@@ -60,6 +79,8 @@ def main():
         text = reconnect_scan_input(text, args.scan_input)
     if args.delay_clock:
         text = delay_clock(text, args.delay_clock, args.stages, args.cell)
+    if args.delay_flop:
+        text = delay_flop(text, args.delay_flop, args.stages, args.cell)
     with open(args.output, "w") as netlist:
         netlist.write(text)
     return 0

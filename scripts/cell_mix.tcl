@@ -17,6 +17,9 @@ set area 0.0
 set hold_cells 0
 set hold_area 0.0
 set blocks {}
+set taps 0
+set fill 0
+set clock_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -25,6 +28,11 @@ foreach inst [$block getInsts] {
   }
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
       || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+      incr taps
+    } else {
+      incr fill
+    }
     continue
   }
   set cell_area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
@@ -32,6 +40,10 @@ foreach inst [$block getInsts] {
   set area [expr {$area + $cell_area}]
   if {[string match *_SL [$master getName]]} {
     incr slvt
+  }
+  # the tree builder names its buffers clkbuf* and its dummy loads clkload*
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    incr clock_buffers
   }
   if {[string match $hold_pattern [$inst getName]]} {
     incr hold_cells
@@ -52,6 +64,9 @@ set hold_pct [expr {100.0 * $hold_area / $area}]
 set slvt_pct [expr {100.0 * $slvt / $cells}]
 puts [format "figure %s_cells %d" $level $cells]
 puts [format "figure %s_cell_area_um2 %.1f" $level $area]
+puts [format "figure %s_clock_tree_cells %d" $level $clock_buffers]
+puts [format "figure %s_taps %d" $level $taps]
+puts [format "figure %s_fill_and_decap %d" $level $fill]
 puts [format "figure %s_hold_buffers %d" $level $hold_cells]
 puts [format "figure %s_hold_buffer_area_pct %.2f" $level $hold_pct]
 puts [format "figure %s_slvt_cells %d" $level $slvt]

@@ -1,6 +1,9 @@
 suppress_msg 1111 1212
 
 set corner $::env(SCRIPTS_CORNER)
+# the mode names the session in every line it prints; the channel table is the functional mode's
+set mode $::env(SCRIPTS_MODE)
+set session ${corner}_${mode}
 set output $::env(SCRIPTS_OUTPUT)
 file mkdir $output
 set misses {}
@@ -20,16 +23,16 @@ foreach lib $::env(SCRIPTS_LIBERTY) {
 # the stack, flat: the top's netlist with every tile instance linked to the tile's netlist
 foreach netlist [list $::env(SCRIPTS_TILE_NETLIST) $::env(SCRIPTS_TOP_NETLIST)] {
   if {![file exists $netlist]} {
-    puts "MISS flat_timing_$corner: $netlist does not exist"
+    puts "MISS flat_timing_$session: $netlist does not exist"
     exit 1
   }
   read_verilog $netlist
 }
 link_design moorea_mrs
 set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == mrs_tile" *] {get_full_name $cell}]]
-puts "figure flat_timing_${corner}_tiles [llength $tiles]"
+puts "figure flat_timing_${session}_tiles [llength $tiles]"
 if {[llength $tiles] != 16} {
-  puts "MISS flat_timing_$corner: [llength $tiles] mrs_tile instances, not 16"
+  puts "MISS flat_timing_$session: [llength $tiles] mrs_tile instances, not 16"
   exit 1
 }
 
@@ -37,7 +40,7 @@ if {[llength $tiles] != 16} {
 # read with its own divider.
 proc read_parasitics {file args} {
   if {![file exists $file]} {
-    puts "MISS flat_timing_$::corner: $file does not exist"
+    puts "MISS flat_timing_$::session: $file does not exist"
     exit 1
   }
   set divider [lindex [exec grep -m 1 DIVIDER $file] 1]
@@ -106,7 +109,7 @@ foreach line [split [read $annotation] \n] {
   }
 }
 close $annotation
-puts "figure flat_timing_${corner}_unannotated_drivers [llength $unannotated]"
+puts "figure flat_timing_${session}_unannotated_drivers [llength $unannotated]"
 puts "note $partial drivers with some loads unannotated, listed in $output/annotation.txt"
 if {[llength $unannotated] && [llength $parasitics] == 2} {
   miss "[llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
@@ -125,14 +128,17 @@ proc worst {pins side} {
   return $worst
 }
 
-# each channel north and south, and the nets between the strip and tile 1
+# each channel north and south, and the nets between the strip and tile 1, in the functional mode; in
+# shift the data pins are held by case analysis and only the scan chains cross
 set groups {}
+if {$mode eq "func"} {
 set strip [lindex $tiles 0]
 lappend groups [list "strip to $strip" [get_pins $strip/s_* -filter "direction == input && name !~ s_scan_en"]]
 lappend groups [list "$strip to strip" [get_pins $strip/s_* -filter "direction == output"]]
 foreach south [lrange $tiles 0 end-1] north [lrange $tiles 1 end] {
   lappend groups [list "$south to $north" [get_pins $south/n_* -filter "direction == output && name !~ n_scan_en"]]
   lappend groups [list "$north to $south" [get_pins $north/s_* -filter "direction == output"]]
+}
 }
 
 set report [open $output/channels.txt w]
@@ -166,9 +172,73 @@ foreach group $groups {
 close $report
 puts [exec cat $output/channels.txt]
 if {$worst_setup ne ""} {
-  puts [format "figure flat_timing_%s_setup_ps %.1f" $corner $worst_setup]
-  puts [format "figure flat_timing_%s_hold_ps %.1f" $corner $worst_hold]
+  puts [format "figure flat_timing_%s_channel_setup_ps %.1f" $session $worst_setup]
+  puts [format "figure flat_timing_%s_channel_hold_ps %.1f" $session $worst_hold]
 }
+
+# Every path of the flat stack: the worst setup and hold over all endpoints, the ten worst endpoints of each,
+# and the worst path inside one tile apart from those that leave it. Each tile's internal paths are timed here
+# with its neighbours' loads, the top's tree and the top's derates, which its own run does not see.
+proc tile_of {name} {
+  if {[regexp {^(u_tile_\d+)/} $name -> tile]} {
+    return $tile
+  }
+  return strip
+}
+proc path_rows {side count} {
+  set rows {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 \
+      -sort_by_slack] {
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    set from_tile [tile_of $from]
+    set to_tile [tile_of $to]
+    if {$from_tile eq $to_tile} {
+      set where [expr {$from_tile eq "strip" ? "strip" : "inside"}]
+    } else {
+      set where across
+    }
+    lappend rows [list [get_property $path slack] $where $from $to]
+  }
+  return [lsort -real -index 0 $rows]
+}
+set all_paths [open $output/all_paths.txt w]
+set all_worst(setup) ""
+set all_worst(hold) ""
+foreach {kind side} {setup max hold min} {
+  # 400 endpoints a group reach past the sixteen copies of a tile's worst internal paths
+  set rows [path_rows $side 400]
+  if {![llength $rows]} {
+    miss "no timed $kind path in the stack"
+    continue
+  }
+  set all_worst($kind) [lindex $rows 0 0]
+  puts $all_paths "$kind: the ten worst endpoints of $session"
+  puts $all_paths [format "  %9s  %-7s %s" "slack ps" where "startpoint to endpoint"]
+  foreach row [lrange $rows 0 9] {
+    lassign $row slack where from to
+    puts $all_paths [format "  %9.1f  %-7s %s to %s" $slack $where $from $to]
+  }
+  puts $all_paths "$kind: the worst endpoint of each kind of path"
+  foreach where {inside across strip} {
+    set found [lsearch -inline -index 1 $rows $where]
+    if {$found eq ""} {
+      puts $all_paths "  none among the [llength $rows] worst: $where"
+      puts "note flat_timing_$session: no $where path among the [llength $rows] worst $kind endpoints"
+      continue
+    }
+    puts $all_paths [format "  %9.1f  %-7s %s to %s" {*}$found]
+    puts [format "figure flat_timing_%s_%s_%s_ps %.1f" $session $where $kind [lindex $found 0]]
+  }
+  puts [format "figure flat_timing_%s_%s_ps %.1f" $session $kind $all_worst($kind)]
+  lassign [lindex $rows 0] slack where from to
+  if {$slack < 0} {
+    miss [format "every path %s %.1f ps %s (%s to %s), %d of the %d worst endpoints negative" $kind $slack $where \
+      $from $to [llength [lmap row $rows {expr {[lindex $row 0] < 0 ? 1 : [continue]}}]] [llength $rows]]
+  }
+}
+close $all_paths
+puts [exec cat $output/all_paths.txt]
 
 # clock arrival at every clk_core register of the stack and the strip, for the skew check
 if {[info exists ::env(SCRIPTS_ARRIVALS)] && $::env(SCRIPTS_ARRIVALS) ne ""} {
@@ -180,8 +250,12 @@ if {[info exists ::env(SCRIPTS_ARRIVALS)] && $::env(SCRIPTS_ARRIVALS) ne ""} {
 }
 
 if {[llength $misses]} {
-  puts "MISS flat_timing_$corner: [join $misses {; }]"
+  puts "MISS flat_timing_$session: [join $misses {; }]"
   exit 1
 }
-puts [format "PASS flat_timing_%s: worst setup %.1f ps, worst hold %.1f ps over 15 channels and the strip" \
-  $corner $worst_setup $worst_hold]
+if {$mode eq "func"} {
+  puts [format "PASS flat_timing_%s: every path setup %.1f ps, hold %.1f ps; channels setup %.1f ps, hold %.1f ps over 15 channels and the strip" \
+    $session $all_worst(setup) $all_worst(hold) $worst_setup $worst_hold]
+} else {
+  puts [format "PASS flat_timing_%s: every path setup %.1f ps, hold %.1f ps" $session $all_worst(setup) $all_worst(hold)]
+}

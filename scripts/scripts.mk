@@ -44,7 +44,8 @@ SCRIPTS_TILE_SPEF_FF ?= $(SCRIPTS_TILE_SIGNOFF)/parasitics/FF.spef
 SCRIPTS_TOP_SPEF_SS ?= $(SCRIPTS_TOP_SIGNOFF)/parasitics/SS.spef
 SCRIPTS_TOP_SPEF_FF ?= $(SCRIPTS_TOP_SIGNOFF)/parasitics/FF.spef
 SCRIPTS_TILE_FLOORPLAN ?= build/mrs_tile/2_floorplan.odb
-SCRIPTS_TOP_SDC ?= constraints/moorea_mrs_func.sdc
+SCRIPTS_TOP_SDC_func ?= constraints/moorea_mrs_func.sdc
+SCRIPTS_TOP_SDC_shift ?= constraints/moorea_mrs_shift.sdc
 SCRIPTS_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moorea_mrs.json"))["files"]))')
 SCRIPTS_BENCH_LOGS ?= $(wildcard build/signoff*/*/bench/run.*.log build/tb/runs/*.log)
 
@@ -69,9 +70,10 @@ endef
 
 SCRIPTS_TILE_CHECKS := scripts-scan-shift-tile scripts-cell-mix-tile scripts-tile-utilization \
   scripts-latency-tile scripts-latency-return
-SCRIPTS_TOP_CHECKS := scripts-four-state scripts-scan-shift-top scripts-flat-timing-SS scripts-flat-timing-FF \
+SCRIPTS_TOP_CHECKS := scripts-four-state scripts-scan-shift-top scripts-flat-timing-SS-func scripts-flat-timing-FF-func \
+  scripts-flat-timing-SS-shift scripts-flat-timing-FF-shift \
   scripts-stack-skew scripts-cell-mix-top scripts-channel-nets scripts-pin-order scripts-latency-total
-SCRIPTS_SELFTESTS := selftest-scan-shift selftest-four-state selftest-flat-timing selftest-stack-skew \
+SCRIPTS_SELFTESTS := selftest-scan-shift selftest-four-state selftest-flat-timing selftest-flat-timing-inside selftest-stack-skew \
   selftest-cell-mix selftest-tile-utilization selftest-channel-nets selftest-pin-order selftest-latency
 
 .PHONY: $(SCRIPTS_TILE_CHECKS) $(SCRIPTS_TOP_CHECKS) $(SCRIPTS_SELFTESTS)
@@ -134,25 +136,22 @@ scripts-four-state:
 	@$(SCRIPTS_CHECK) four_state $(SCRIPTS_LOGS)/four_state.log \
 	  $(call scripts_four_state,$(SCRIPTS_RTL),$(SCRIPTS_BUILD)/four_state)
 
-# flat timing of the stack, one corner a session
-scripts_flat_timing = env SCRIPTS_CORNER=$(1) SCRIPTS_LIBERTY="$(call scripts_liberty,$(1))" \
-  SCRIPTS_OUTPUT=$(2) SCRIPTS_TOP_NETLIST=$(3) SCRIPTS_TILE_NETLIST=$(SCRIPTS_TILE_NETLIST) \
+# flat timing of the stack, one corner and one mode a session: corner, output, top netlist, mode, tile netlist
+scripts_flat_timing = env SCRIPTS_CORNER=$(1) SCRIPTS_MODE=$(4) SCRIPTS_LIBERTY="$(call scripts_liberty,$(1))" \
+  SCRIPTS_OUTPUT=$(2) SCRIPTS_TOP_NETLIST=$(3) SCRIPTS_TILE_NETLIST=$(or $(5),$(SCRIPTS_TILE_NETLIST)) \
   SCRIPTS_TOP_SPEF=$(SCRIPTS_TOP_SPEF_$(1)) SCRIPTS_TILE_SPEF=$(SCRIPTS_TILE_SPEF_$(1)) \
-  SCRIPTS_SDC=$(SCRIPTS_TOP_SDC) SCRIPTS_ARRIVALS=$(if $(filter SS,$(1)),$(2)/arrivals.txt) \
+  SCRIPTS_SDC=$(SCRIPTS_TOP_SDC_$(4)) SCRIPTS_ARRIVALS=$(if $(filter SS-func,$(1)-$(4)),$(2)/arrivals.txt) \
   $(SCRIPTS_STA) scripts/flat_timing.tcl
 
-scripts-flat-timing-SS: $(SCRIPTS_TOP_VIEWS)
-	@$(SCRIPTS_CHECK) flat_timing_SS $(SCRIPTS_LOGS)/flat_timing_SS.log \
-	  $(call scripts_flat_timing,SS,$(SCRIPTS_BUILD)/flat_timing/SS,$(SCRIPTS_TOP_NETLIST))
-
-scripts-flat-timing-FF: $(SCRIPTS_TOP_VIEWS)
-	@$(SCRIPTS_CHECK) flat_timing_FF $(SCRIPTS_LOGS)/flat_timing_FF.log \
-	  $(call scripts_flat_timing,FF,$(SCRIPTS_BUILD)/flat_timing/FF,$(SCRIPTS_TOP_NETLIST))
+SCRIPTS_FLAT_TIMING := $(foreach corner,SS FF,$(foreach mode,func shift,scripts-flat-timing-$(corner)-$(mode)))
+$(SCRIPTS_FLAT_TIMING): scripts-flat-timing-%: $(SCRIPTS_TOP_VIEWS)
+	@$(SCRIPTS_CHECK) flat_timing_$(subst -,_,$*) $(SCRIPTS_LOGS)/flat_timing_$*.log \
+	  $(call scripts_flat_timing,$(word 1,$(subst -, ,$*)),$(SCRIPTS_BUILD)/flat_timing/$*,$(SCRIPTS_TOP_NETLIST),$(word 2,$(subst -, ,$*)))
 
 # skew across the stack, from the slow corner's flat session
 scripts-stack-skew:
 	@$(SCRIPTS_CHECK) stack_skew $(SCRIPTS_LOGS)/stack_skew.log python3 scripts/stack_skew.py \
-	  --arrivals $(SCRIPTS_BUILD)/flat_timing/SS/arrivals.txt --limit-ps 100
+	  --arrivals $(SCRIPTS_BUILD)/flat_timing/SS-func/arrivals.txt --limit-ps 100
 
 # hold buffers, SLVT share and utilization
 scripts_cell_mix = env SCRIPTS_LEVEL=$(1) SCRIPTS_ODB=$(2) SCRIPTS_HOLD_PATTERN='$(SCRIPTS_HOLD_PATTERN)' \
@@ -222,12 +221,24 @@ $(SCRIPTS_BAD)/moorea_mrs_late_clock.v: $(SCRIPTS_TOP_NETLIST) scripts/break_net
 
 selftest-flat-timing: $(SCRIPTS_BAD)/moorea_mrs_late_clock.v
 	@$(SCRIPTS_EXPECT) selftest_flat_timing $(SCRIPTS_BAD)/flat_timing.log 'u_tile_01 to u_tile_02 hold' \
-	  $(call scripts_flat_timing,SS,$(SCRIPTS_BAD)/flat_timing,$<)
+	  $(call scripts_flat_timing,SS,$(SCRIPTS_BAD)/flat_timing,$<,func)
+
+# inside every tile, one register of the multiply-add's pipeline takes its clock through a chain of buffers,
+# which breaks hold into it from its neighbours in the tile and nowhere else
+SCRIPTS_LATE_FLOP ?= g_lane[0].u_modmuladd.multiple_valid$$_SDFF_PN0_
+$(SCRIPTS_BAD)/mrs_tile_late_flop.v: $(SCRIPTS_TILE_NETLIST) scripts/break_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/break_netlist.py $< $@ --delay-flop '$(SCRIPTS_LATE_FLOP)' --stages 12
+
+selftest-flat-timing-inside: $(SCRIPTS_BAD)/mrs_tile_late_flop.v
+	@$(SCRIPTS_EXPECT) selftest_flat_timing_inside $(SCRIPTS_BAD)/flat_timing_inside.log \
+	  'every path hold -[0-9.]+ ps inside' \
+	  $(call scripts_flat_timing,FF,$(SCRIPTS_BAD)/flat_timing_inside,$(SCRIPTS_TOP_NETLIST),func,$<)
 
 # the registers of the slow corner's flat session, all at 300 ps but tile 2's at 450 ps
 selftest-stack-skew:
 	@mkdir -p $(SCRIPTS_BAD)
-	@awk '{ print $$1, ($$1 ~ /^u_tile_02\//) ? 450 : 300 }' $(SCRIPTS_BUILD)/flat_timing/SS/arrivals.txt \
+	@awk '{ print $$1, ($$1 ~ /^u_tile_02\//) ? 450 : 300 }' $(SCRIPTS_BUILD)/flat_timing/SS-func/arrivals.txt \
 	  > $(SCRIPTS_BAD)/arrivals.txt
 	@$(SCRIPTS_EXPECT) selftest_stack_skew $(SCRIPTS_BAD)/stack_skew.log '150.0 ps .* at u_tile_02/.*limit 100 ps' \
 	  python3 scripts/stack_skew.py --arrivals $(SCRIPTS_BAD)/arrivals.txt --limit-ps 100

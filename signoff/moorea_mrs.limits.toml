@@ -62,3 +62,7 @@ max = 11.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 470
+
+[[goal]]
+figure = "die_area_um2"
+max = 134965
