@@ -9,6 +9,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/moorea_mrs.mk
+include flow/handoff.mk
 include tests/unit/unit.mk
 
 # the test command that CI runs

@@ -857,9 +857,10 @@ its own input hold paths for it (design review finding R5).
 IR drop
 ~~~~~~~
 
-The static IR-drop limit is 2% per rail (12.6 mV at 0.63 V). A cell in a tile sees the drop of the top's mesh down
-to the tile's power pins plus the drop inside the tile, because the drops add. The limit is therefore shared as
-0.5% (3.2 mV) inside a tile and 1.5% (9.5 mV) at the top.
+The static IR-drop limit is 2% per rail, 14 mV of the 0.70 V supply at TT, the corner of the power analysis. A
+cell in a tile sees the drop of the top's mesh down to the tile's power pins plus the drop inside the tile,
+because the drops add. The limit is therefore shared as 0.5% (3.5 mV) inside a tile and 1.5% (10.5 mV) at the
+top.
 
 Power
 ~~~~~

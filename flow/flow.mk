@@ -149,10 +149,17 @@ $(TILE_HANDOFF)/mrs_tile_clock.rpt: $(TILE)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(TILE)/reports/6_final_clock.rpt $@
 
+# the port budgets of each mode, read from the constraints on the hand-off netlist
+$(TILE_HANDOFF)/mrs_tile_%_budgets.csv: $(TILE_HANDOFF)/mrs_tile.v $(TILE_HANDOFF)/mrs_tile_slow.spef \
+    constraints/mrs_tile_%.sdc /opt/signoff/sdc.tcl flow/common/platform.tcl scripts/port_budgets.tcl
+	$(call run_stage,env FLOW_TOP=mrs_tile FLOW_MODE=$* FLOW_CORNERS=slow FLOW_INPUT=$(TILE_HANDOFF)/mrs_tile.v \
+	  FLOW_SPEF_INPUT=$(TILE_HANDOFF)/mrs_tile_slow.spef FLOW_SDC=constraints/mrs_tile_$*.sdc FLOW_BUDGETS=$@ \
+	  $(OPENROAD) scripts/port_budgets.tcl,$@)
+
 mrs_tile-handoff: $(TILE_HANDOFF)/mrs_tile.lef $(TILE_HANDOFF)/mrs_tile.v $(TILE_HANDOFF)/mrs_tile.gds \
   $(TILE_HANDOFF)/mrs_tile_clock.rpt \
   $(foreach corner,$(TILE_CORNERS),$(TILE_HANDOFF)/mrs_tile_$(corner).lib $(TILE_HANDOFF)/mrs_tile_$(corner).spef) \
-  $(foreach mode,func shift,$(TILE_HANDOFF)/mrs_tile_$(mode).sdc)
+  $(foreach mode,func shift,$(TILE_HANDOFF)/mrs_tile_$(mode).sdc $(TILE_HANDOFF)/mrs_tile_$(mode)_budgets.csv)
 
 # LANES trial: the tile synthesized from a copy of the package with LANES set
 mrs_tile-lanes:

@@ -120,7 +120,7 @@ moorea_tile_lib = $(MOOREA_TILE_LIB_$(shell echo $(1) | tr a-z A-Z))
 moorea_mrs-handoff: $(MOOREA_HANDOFF)/moorea_mrs.gds $(MOOREA_HANDOFF)/moorea_mrs.lef \
   $(MOOREA_HANDOFF)/moorea_mrs.v $(MOOREA_HANDOFF)/moorea_mrs.spef \
   $(foreach corner,$(MOOREA_CORNERS),$(MOOREA_HANDOFF)/moorea_mrs_$(corner).lib) \
-  $(foreach mode,func shift,$(MOOREA_HANDOFF)/moorea_mrs_$(mode).sdc)
+  $(foreach mode,func shift,$(MOOREA_HANDOFF)/moorea_mrs_$(mode).sdc $(MOOREA_HANDOFF)/moorea_mrs_$(mode)_budgets.csv)
 
 $(MOOREA)/stamps/handoff: $(MOOREA)/6_final.odb $(MOOREA)/6_final.spef $(MOOREA_TILE_LIB_TYPICAL) \
     $(MOOREA_SETUP) flow/moorea_mrs/views.tcl flow/moorea_mrs/abstract.tcl flow/moorea_mrs/sdc.tcl \
@@ -148,3 +148,19 @@ $(MOOREA_HANDOFF)/moorea_mrs.spef: $(MOOREA)/stamps/handoff
 $(MOOREA_HANDOFF)/moorea_mrs.gds: $(MOOREA)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The port budgets of each mode, read from the constraints on the hand-off netlist. A name that
+# matches nothing only warns, so the log is searched for it.
+$(MOOREA_HANDOFF)/moorea_mrs_%_budgets.csv: $(MOOREA_HANDOFF)/moorea_mrs.v $(MOOREA_HANDOFF)/moorea_mrs.spef \
+    constraints/moorea_mrs_%.sdc $(MOOREA_TILE_LEF) $(MOOREA_TILE_LIB_SLOW) /opt/signoff/sdc.tcl \
+    flow/common/platform.tcl scripts/port_budgets.tcl
+	@mkdir -p $(MOOREA)/logs
+	@echo "moorea_mrs budgets_$*"
+	@log=$(MOOREA)/logs/budgets_$*.log; \
+	if ! env FLOW_TOP=moorea_mrs FLOW_MODE=$* FLOW_CORNERS=slow FLOW_THREADS=$(MOOREA_THREADS) \
+	    FLOW_INPUT=$(MOOREA_HANDOFF)/moorea_mrs.v FLOW_SPEF_INPUT=$(MOOREA_HANDOFF)/moorea_mrs.spef \
+	    FLOW_SDC=constraints/moorea_mrs_$*.sdc FLOW_TILE_LEF=$(MOOREA_TILE_LEF) FLOW_TILE_LIB=$(MOOREA_TILE_LIB_SLOW) \
+	    FLOW_BUDGETS=$@ taskset -c $(MOOREA_CPUS) openroad -no_init -no_splash -threads $(MOOREA_THREADS) \
+	    -exit scripts/port_budgets.tcl > $$log 2>&1; then tail -n 30 $$log; rm -f $@; exit 1; fi; \
+	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $$log; then rm -f $@; exit 1; fi; \
+	tail -n 1 $$log

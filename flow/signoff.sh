@@ -39,9 +39,12 @@ step top_build make moorea_mrs-final moorea_mrs-handoff
 wait $side
 step top_signoff signoff_level signoff/moorea_mrs.toml build/signoff/moorea_mrs
 step own_checks make own-checks SCRIPTS_THREADS="${SCRIPTS_THREADS:-8}"
+step handoff_readback make handoff-readback HANDOFF_THREADS="${SCRIPTS_THREADS:-8}"
+step handoff_selftest make handoff-selftest HANDOFF_THREADS="${SCRIPTS_THREADS:-8}"
 
 grep -h -E '^SIGNOFF ' "$logs/tile_signoff.log" "$logs/top_signoff.log" 2>/dev/null | sed 's/^/verdict: /'
 grep -h -E '^own-checks: ' "$logs/own_checks.log" 2>/dev/null
+grep -h -E '^(PASS|MISS) ' "$logs/handoff_readback.log" "$logs/handoff_selftest.log" 2>/dev/null
 passed=$(cat "$logs"/*.result | grep -c '^PASS')
 failed=$(cat "$logs"/*.result | grep -c '^FAIL')
 echo
