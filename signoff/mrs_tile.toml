@@ -55,3 +55,8 @@ reason = "the flops are swapped for their scan twins at the floorplan and stitch
 what = "constant_output"
 names = ["n_fwd_data[31]"]
 reason = "every word leaves the multiply-add reduced below its prime, so below 2^31, and bit 31 of the forward word is zero by design"
+
+# power over the workload run's steady traffic, as at the top
+[power]
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -105,10 +105,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [um $tile
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [um $tile_pitch] \
   -offset [um [expr {$north_center - $m6_pair / 2 - [$core yMin]}]] -number_of_straps 1
 
-# mesh over the whole die
+# mesh over the whole die; M8 and M9 carry a strap of each rail every 5.4 um, because at the workload's
+# power a 10.8 um pitch left VSS 2% down between its two bump columns
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch [um $mesh_pitch] -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch [um $mesh_pitch] -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch [um $mesh_pitch] -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch [um $strap_pitch] -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch [um $strap_pitch] -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
