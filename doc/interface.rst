@@ -405,6 +405,10 @@ The return path carries one 32-bit word a cycle south on the n_ret and s_ret pin
 consecutive cycles, word i in cycle i, with ret_valid high on all five, ret_first high with word 0 and ret_tag
 valid with every word.
 
+A first flag is never high in a cycle in which the valid of its path is low. A tile keeps this rule on
+n_fwd_first from the clk_core edge after the first edge that samples s_rst_n low, and on s_ret_first from then on
+as long as its n_ret inputs keep it too.
+
 APB slave
 ---------
 

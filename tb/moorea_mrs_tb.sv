@@ -1099,8 +1099,12 @@ module moorea_mrs_tb;
     bit error;
     bit cut;
     int last_error;
+
+    // ERROR holds 1 before a push that rst_n can refuse, so that a refusal which leaves it alone is seen
+    if (core_side) apb_write(INFO, random32(), 1);
     read_status(status);
     last_error = int'(status[6:4]);
+    if (core_side && last_error != 1) fail($sformatf("STATUS.ERROR reads %0d after a write to INFO", last_error));
     bus_cut_on_reset = !core_side;
 
     // A negative offset starts the push that many pclk cycles after the reset, so that the pclk side sees

@@ -466,6 +466,19 @@ module mrs_tile_tb;
     if (n_scan_en !== s_scan_en) fail("n_scan_en differs from s_scan_en");
   end
 
+  // first flags only with their valid, from the edge after the first one that samples s_rst_n low
+  bit flag_check;
+  bit reset_sampled;
+  always @(posedge clk_core) begin
+    if (reset_sampled) flag_check = 1;
+    if (s_rst_n === 1'b0) reset_sampled = 1;
+  end
+
+  always @(negedge clk_core) begin
+    if (flag_check && n_fwd_first !== 1'b0 && n_fwd_valid !== 1'b1) fail($sformatf("n_fwd_first is %0d with n_fwd_valid %0d", n_fwd_first, n_fwd_valid));
+    if (flag_check && s_ret_first !== 1'b0 && s_ret_valid !== 1'b1) fail($sformatf("s_ret_first is %0d with s_ret_valid %0d", s_ret_first, s_ret_valid));
+  end
+
   task automatic tile_reset(int cycles);
     @(negedge clk_core);
     s_rst_n = 1'b0;
@@ -507,10 +520,10 @@ module mrs_tile_tb;
   // New frames follow in the first cycle with n_rst_n high or some cycles later.
   int resets_in_traffic;
 
-  task automatic reset_in_traffic(int length, int idle);
+  task automatic reset_in_traffic(int length, int idle, int cut);
     bit quiet;
     quiet = ret_quiet;
-    traffic_left = 2 * PIN_TO_PIN + random_below(4 * FRAME_CYCLES);
+    traffic_left = 2 * PIN_TO_PIN + (cut < 0 ? random_below(4 * FRAME_CYCLES) : cut);
     while (traffic_left > 0) send_frame(control[20]);
     @(negedge clk_core);
     fwd_idle();
@@ -563,6 +576,8 @@ module mrs_tile_tb;
     fwd_check = 0;
     ret_check = 0;
     rst_check = 0;
+    flag_check = 0;
+    reset_sampled = 0;
     ret_own = 0;
     ret_quiet = 0;
     out_word = FRAME_CYCLES;
@@ -629,18 +644,23 @@ module mrs_tile_tb;
     if (ret_results != FRAMES) fail($sformatf("%0d results on s_ret, %0d expected", ret_results, FRAMES));
 
     // resets in mid-traffic drop the frames in flight and keep the constants
-    reset_in_traffic(1, 0);
-    reset_in_traffic(2, random_below(PIN_TO_PIN));
-    reset_in_traffic(1 + random_below(24), random_below(PIN_TO_PIN));
+    reset_in_traffic(1, 0, -1);
+    reset_in_traffic(2, random_below(PIN_TO_PIN), -1);
+    reset_in_traffic(1 + random_below(24), random_below(PIN_TO_PIN), -1);
+
+    // the reset at every cycle of the frame, so that word 0 meets it in each pipeline stage
+    for (int cut = 0; cut < FRAME_CYCLES; cut++) begin
+      reset_in_traffic(1 + random_below(4), random_below(PIN_TO_PIN), cut);
+    end
 
     // the same with the return path passing traffic from the north
     make_segment(0, 0);
     push_segment(0);
     ret_own = 0;
     ret_quiet = 0;
-    reset_in_traffic(1, random_below(PIN_TO_PIN));
-    reset_in_traffic(24, 0);
-    reset_in_traffic(1 + random_below(24), random_below(PIN_TO_PIN));
+    reset_in_traffic(1, random_below(PIN_TO_PIN), -1);
+    reset_in_traffic(24, 0, -1);
+    reset_in_traffic(1 + random_below(24), random_below(PIN_TO_PIN), -1);
 
     for (int n = 2; n <= 31; n++) begin
       if (!length_checked[n]) fail($sformatf("no result checked for a %0d-bit modulus", n));
