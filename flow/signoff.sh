@@ -23,10 +23,15 @@ step() {
   fi
 }
 
+# SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv in place of comparing them, for a run whose
+# figures are to become the record
+record=()
+[[ -n ${SIGNOFF_RECORD:-} ]] && record=(--record)
+
 signoff_level() {
   local config=$1 out=$2
   local copy=$logs/$(basename "$out").out
-  signoff run "$config" -j "${SIGNOFF_JOBS:-$jobs}" --out "$out" 2>&1 | tee "$copy"
+  signoff run "$config" -j "${SIGNOFF_JOBS:-$jobs}" "${record[@]}" --out "$out" 2>&1 | tee "$copy"
   [[ $(grep -E '^SIGNOFF ' "$copy" | tail -n 1) == "SIGNOFF PASS"* ]]
 }
 
