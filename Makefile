@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/moorea_mrs.mk
 include flow/handoff.mk
 include tests/unit/unit.mk
+include tests/mutants/mutants.mk
 
 # the test command that CI runs
 ci:

@@ -1,0 +1,5 @@
+package mrs_mutant;
+
+  localparam int number = `MUTANT;
+
+endpackage
