@@ -729,7 +729,11 @@ script.
 The utilization is cell area over the tile's core, as scripts/utilization.tcl measures it on the tile's floorplan
 (make scripts-tile-utilization, on the floorplan of commit 25e5b78). The die is the tile's width with 2.16 um at
 each side. In height it holds the south strip (28.08 um), sixteen tiles at a pitch of 55.08 um with 6.21 um
-channels, and a north margin of 4.05 um (the top's floorplan report).
+channels, and a north margin of 4.05 um (the top's floorplan report). The outline is part of the specification's
+limits as die-area goals of 7,060 um2 for the tile and 134,965 um2 for the die.
+
+At the make signoff run of commit 82e12e1 from a clean checkout the tile is signed off and the top is not, for
+one routing spot in the strip that an ECO has yet to clear (README, section Status).
 
 The tiles stand in one column above the south strip. In the strip the queue and serializer sit above the input
 pins, the collector above the output pins, and the APB slave and the synchronizers at the west. Inside a tile the
@@ -755,7 +759,9 @@ Layers and power
 
 Tiles route on M1 to M5 and the top on M1 to M7, and M8 and M9 carry power. A tile has M1 and M2 rails and M5
 straps, which are its power pins. The top joins them to an M8 and M9 mesh fed at the chip's bumps, taken as VDD
-and VSS points on a 50 um grid.
+and VSS points on a 50 um grid. The mesh has a 1.6 um strap of each rail every 5.4 um on both layers, because at
+the workload's power (section Power) a strap of each rail every 10.8 um left the VSS drop at 2% between the two
+VSS bump columns.
 
 Clocking
 --------
@@ -865,8 +871,12 @@ top.
 Power
 ~~~~~
 
-Power is estimated at 7 mW a tile and 10 mW for the strip at TT, about 120 mW in total or 1.2 W/mm2 over the
-die (plan estimate). The sustained workload run of the testbench gives the activity for the sign-off figure.
+The plan estimated 7 mW a tile and 10 mW for the strip at TT, about 120 mW in total or 1.2 W/mm2 over the die.
+The sustained workload run of the testbench gives the activity for the sign-off figure, taken over its steady
+traffic from the first result to the last accepted coefficient, so that the reset and the configuration load
+before it do not dilute the figure. Over that window a tile draws about 14 mW and the unit about 228 mW at TT,
+1.7 W/mm2 over the die, about twice the plan. Averaged over the whole run, with the load included, the same
+design reads 54 mW.
 
 Implementation targets
 ~~~~~~~~~~~~~~~~~~~~~~

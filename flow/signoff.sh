@@ -43,6 +43,8 @@ side=$!
 step top_build make moorea_mrs-final moorea_mrs-handoff
 wait $side
 step top_signoff signoff_level signoff/moorea_mrs.toml build/signoff/moorea_mrs
+# the tile bench prints the tile's own latency figures, which the latency scripts read
+step tile_bench make test-tile
 step own_checks make own-checks SCRIPTS_THREADS="${SCRIPTS_THREADS:-8}"
 step handoff_readback make handoff-readback HANDOFF_THREADS="${SCRIPTS_THREADS:-8}"
 step handoff_selftest make handoff-selftest HANDOFF_THREADS="${SCRIPTS_THREADS:-8}"

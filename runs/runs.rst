@@ -127,6 +127,42 @@ picoseconds.
      - 0 (177,441 stock markers)
      - 1,239 (top cells)
      - f188a64, runs/second_pass.rst
+   * - moorea_mrs, power and IR at the steady traffic, old mesh
+     - power and IR only, FAIL
+     -
+     -
+     -
+     -
+     -
+     - 1,239 (top cells)
+     - 0c831ec, VSS 2.02% (runs/closure.rst)
+   * - moorea_mrs, trial mesh of 5.4 um added by script
+     - power and IR only, PASS
+     -
+     -
+     -
+     -
+     -
+     - 1,239 (top cells)
+     - 0c831ec, VSS 1.40% (runs/closure.rst)
+   * - mrs_tile, make signoff from a clean clone
+     - GDS, SIGNOFF PASS, and PASS with --release
+     - +7.6
+     - 0
+     - +6.2
+     - 0
+     - 0 (11,663 stock markers)
+     - 4,426 (65%)
+     - 82e12e1, runs/closure.rst
+   * - moorea_mrs, make signoff from a clean clone
+     - GDS, SIGNOFF FAIL (routing, drc)
+     - +22.8
+     - 0
+     - +2.7
+     - 0
+     - 2 markers at one spot (242,845 stock markers)
+     - 1,239 (top cells)
+     - 82e12e1, runs/closure.rst
 
 Records of the runs
 -------------------
@@ -163,16 +199,15 @@ and 99.25% of branches (signoff run --only mutants,coverage on the bench of comm
 first draw remained: a digit-index compare in tiles 4 and 11 for a value that none of the three images gives them.
 A fourth image (scrambled_4) sets those digits in tiles 4 and 11 and is loaded under traffic in test=scrambled,
 which caught both: 30 of 30 on the layouts of f188a64.
-Of the control draw, five survive: the tile 15 output's first flag and the tile 9 result's first flag without a
-valid, the core-reset refusal at the setup edge of a push (the specification allows the same outcome one pclk
-cycle later), one extra chain shift in the cycle a reset starts, and the serializer's count during reset. Each
-survivor's effect was analysed against the specification, and no simulation confirms the analysis. By that
-analysis none of them changes a top port under inputs that the specification allows. The two first flags differ
-only between tiles, and only on a cycle whose valid bit is low. The extra chain shift falls in the cycle of the
-reset edge, which the interface allows, and a full load follows before in_ready rises. The serializer's count
-reaches its reset value within 15 cycles, well inside the 24-cycle minimum of rst_n. The core-reset refusal
-gives the trace that a correct design gives when the pclk view of rst_n sets one edge later, which the
-specification allows.
+Of the control draw, five survived the second pass: the tile 15 output's first flag and the tile 9 result's
+first flag without a valid, the core-reset refusal at the setup edge of a push, one extra chain shift in the
+cycle a reset starts, and the serializer's count during reset. The earlier analysis of the refusal was wrong: a
+correct design sets STATUS.ERROR to 3 whichever pclk edge sees rst_n, and the bench missed it only because ERROR
+already read 3. test=sweep_core_reset now sets ERROR to 1 first and catches it (16 of 20). The other four were run
+beside the frozen RTL from random start states with every top output compared at every step, and none differed,
+and the tile's one survivor was proved equal for every modulus the specification allows (runs/mutants.rst). The
+two first-flag mutants are also caught by the tile bench, on the rule that a first flag is never high while its
+valid is low (*MOOREA-MRS interface*, section Frames).
 
 What failed or was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,5 +215,5 @@ What failed or was not run
 The first pass left the top failing on gate-level simulation, on the tile LEF and on levels, with DRC and LVS
 not run, the stack skew at 120.9 ps and no four-state simulation. The second pass at RTL freeze
 (runs/second_pass.rst) cleared all of them, and both levels give SIGNOFF PASS. Its first full top run failed only
-on record, because runs/signoff.csv held no row for the top yet. The five control survivors of the top and one
-of the tile stand, each with its reason.
+on record, because runs/signoff.csv held no row for the top yet. Four control survivors of the top and one of
+the tile stand, each confirmed by a run in runs/mutants.rst.

@@ -288,6 +288,6 @@ What failed or was not run
 DRC at the top ran on 273 of its 1,365 windows and at the tile on 36 of its 75, as sign-off draws them. The
 tile's comparison of RTL and final netlist is not a full proof: 32 of its 11,603 compare points (sum bits of the
 multiply-add) rest on 20,000 random cycles. Both levels compare RTL and netlist with scan_en at 0 and leave the
-scan outputs out, which the scan shift simulation covers instead. The five control mutants that survive
-are listed in runs/runs.rst with the reason each stands. The timing of the stack as one netlist is the project's
+scan outputs out, which the scan shift simulation covers instead. The five control mutants that survived
+are listed in runs/runs.rst with the reason each stood, and were later settled in runs/mutants.rst. The timing of the stack as one netlist is the project's
 own flat timing on the flow's parasitics; sign-off times the top with the tiles' views.

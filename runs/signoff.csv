@@ -8,14 +8,14 @@ moorea_mrs,core_area_um2,132688
 moorea_mrs,die_area_um2,134964
 moorea_mrs,excepted_endpoints,164
 moorea_mrs,exceptions,22
-moorea_mrs,hold_slack_ns,0.002934
+moorea_mrs,hold_slack_ns,0.002653
 moorea_mrs,max_delays_ns,0.889
 moorea_mrs,period_ns,0.889
-moorea_mrs,power_mw,54.4593
-moorea_mrs,setup_slack_ns,0.029178
+moorea_mrs,power_mw,228.193
+moorea_mrs,setup_slack_ns,0.022781
 moorea_mrs,synth_cells,5397
 moorea_mrs,timed_endpoints,12272
-moorea_mrs,wire_length_um,80230.4
+moorea_mrs,wire_length_um,80121.1
 mrs_tile,bench_cycles_per_coefficient,11
 mrs_tile,bench_latency_cycles,408
 mrs_tile,bench_steady_from_ns,22114.8
@@ -27,7 +27,7 @@ mrs_tile,excepted_endpoints,0
 mrs_tile,exceptions,2
 mrs_tile,hold_slack_ns,0.00618
 mrs_tile,period_ns,0.889
-mrs_tile,power_mw,3.27251
+mrs_tile,power_mw,14.0856
 mrs_tile,setup_slack_ns,0.007636
 mrs_tile,synth_cells,29419
 mrs_tile,timed_endpoints,15472
