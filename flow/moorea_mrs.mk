@@ -39,7 +39,7 @@ define moorea_stage
 endef
 
 .PHONY: moorea_mrs-synth moorea_mrs-floorplan moorea_mrs-pins moorea_mrs-pdn moorea_mrs-place moorea_mrs-cts \
-  moorea_mrs-route moorea_mrs-final moorea_mrs-clean
+  moorea_mrs-route moorea_mrs-eco moorea_mrs-final moorea_mrs-clean
 
 moorea_mrs-synth: $(MOOREA_NETLIST)
 moorea_mrs-floorplan: $(MOOREA)/2_floorplan.odb
@@ -48,6 +48,7 @@ moorea_mrs-pdn: $(MOOREA)/4_pdn.odb
 moorea_mrs-place: $(MOOREA)/5_place.odb $(MOOREA)/reports/5_place_die.png
 moorea_mrs-cts: $(MOOREA)/5_cts.odb
 moorea_mrs-route: $(MOOREA)/5_route.odb
+moorea_mrs-eco: $(MOOREA)/5_eco.odb
 moorea_mrs-final: $(MOOREA)/6_final.gds $(MOOREA)/reports/6_final_die.png
 
 # Each stage runs again when the content of its inputs changes, not their dates: its stamp
@@ -77,7 +78,8 @@ $(eval $(call moorea_stamped,pdn,4_pdn,$(MOOREA)/3_pins.odb,flow/moorea_mrs/pdn.
 $(eval $(call moorea_stamped,place,5_place,$(MOOREA)/4_pdn.odb,flow/moorea_mrs/place.tcl flow/moorea_mrs/scan.tcl))
 $(eval $(call moorea_stamped,clock,5_cts,$(MOOREA)/5_place.odb,flow/moorea_mrs/clock.tcl flow/moorea_mrs/clock_report.tcl))
 $(eval $(call moorea_stamped,route,5_route,$(MOOREA)/5_cts.odb,flow/moorea_mrs/route.tcl flow/moorea_mrs/clock_report.tcl))
-$(eval $(call moorea_stamped,final,6_final,$(MOOREA)/5_route.odb,flow/moorea_mrs/final.tcl flow/moorea_mrs/clock_report.tcl))
+$(eval $(call moorea_stamped,eco,5_eco,$(MOOREA)/5_route.odb,flow/moorea_mrs/eco.tcl flow/moorea_mrs/eco_nets.txt))
+$(eval $(call moorea_stamped,final,6_final,$(MOOREA)/5_eco.odb,flow/moorea_mrs/final.tcl flow/moorea_mrs/clock_report.tcl))
 
 # The tiles are streamed from their own GDS once it exists, else as their abstracts. A stamp
 # of it stands in for the file, which the tile's flow builds.
