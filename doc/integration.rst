@@ -6,12 +6,11 @@ mrs_tile in one column above a south strip of top logic. It runs on clk_core at 
 100 C) and is configured through an APB4 slave on pclk. The chip places eight units. The function, the ports
 and the registers are specified in *MOOREA-MRS specification* and *MOOREA-MRS interface*.
 
-The figures below come from the make signoff run of commit 82e12e1, which built both levels from a clean checkout
-with the RTL frozen at commit 25e5b78. Unless a table names another source, a figure is read from that run's
-sign-off reports, build/signoff/mrs_tile/report.json and build/signoff/moorea_mrs/report.json under its build
-folder, and the project's own checks of the same run are logged under build/scripts/logs there. In that run
-mrs_tile gives SIGNOFF PASS and moorea_mrs gives SIGNOFF FAIL on one M4 spacing error in the strip, and 24 of the
-26 own checks pass, so the unit is not signed off (section Known limitations).
+The figures below come from the make signoff run of commit adf041d, release 1.0, which built both levels from a
+clean checkout with the RTL frozen at commit 25e5b78. Unless a table names another source, a figure is read from
+that run's sign-off reports, build/signoff/mrs_tile/report.json and build/signoff/moorea_mrs/report.json under its
+build folder, and the project's own checks of the same run are logged under build/scripts/logs there. In that run
+both levels give SIGNOFF PASS, and again with --release, and all 26 own checks pass (*Release 1.0*).
 
 Outline
 -------
@@ -246,13 +245,12 @@ interface*, sections Input handshake and Output.
 Figure                                     Limit                Measured             Run
 =========================================  ===================  ===================  ==================================
 input handshake to out_valid, queue empty  470 cycles           408 cycles           bench test=latency
-tile pin to pin, return per tile           26 and 2 cycles      23 and 2 cycles      tile bench, outside make signoff
+tile pin to pin, return per tile           26 and 2 cycles      23 and 2 cycles      tile bench, in make signoff     
 sustained rate                             11 cycles            11.00 cycles         bench test=workload
 =========================================  ===================  ===================  ==================================
 
-The make signoff run of commit 82e12e1 ran no tile bench, so its latency script found no tile figure and missed.
-The two tile figures come from ``make test-tile`` run afterwards on the same checkout (build/tb/runs/tile.log
-under the same build folder).
+The two tile figures come from the tile bench, which make signoff runs before the own checks
+(build/tb/runs/tile.log under the run's build folder).
 
 The latency is 40 + 16·(13 + L) cycles with the L = 10 stages of the multiply-add (specification, section
 Latency). A coefficient that waits behind others in the four-entry queue takes longer.
@@ -324,9 +322,8 @@ mrs_tile    mrs_tile_func_budgets.csv, mrs_tile_shift_budgets.csv
 
 The hand-off of the make signoff run was read back by ``make handoff-readback`` as an integrator reads it, and
 passed. Each level loaded without a warning in six OpenSTA sessions (both modes at SS, TT and FF), with no
-unconstrained endpoint, and the worst slacks were +7.6 ps setup and +2.4 ps hold in the tile and +22.7 ps and
-+2.6 ps at the top. Note that the top's hand-off comes from the layout that failed sign-off on one M4 spacing
-error (section Known limitations).
+unconstrained endpoint, and the worst slacks were +7.6 ps setup and +2.4 ps hold in the tile and +22.6 ps and
++2.6 ps at the top.
 
 Shift mode needs a change to the kit's Liberty when it is timed in OpenSTA. In the SEQ files the clock gate's CLK
 to GCLK arc carries the condition ``when : "(ENA) + (!ENA * SE)";``, and with scan_en held at 1 OpenSTA disables
@@ -347,25 +344,23 @@ close to the latest strip register without the port driver (635.9 ps), while the
 Known limitations
 -----------------
 
-The make signoff run of commit 82e12e1 left the two misses at the head of the table. Three rows stand in
-signoff/pending, all for that one spot at the top, and nothing else at either level. The rest were not run, are
-estimates, or rest on a weaker check than a reader might assume.
+The make signoff run of commit adf041d left no miss, and signoff/pending holds no row. The items below were not
+run, are estimates, or rest on a weaker check than a reader might assume.
 
 ====================  ============================================================================================
 Item                  Status and reason
 ====================  ============================================================================================
-top routing, DRC      One M4 spacing error in the strip at (101.43, 16.22) um, between the serializer's net _0317_
-                      and the M4 landing of a VSS via under an M5 strap, fails sign-off's routing check
-                      (Metal_Spacing, Lef58EolKeepOut) and its DRC deck (M4.S.1). The router ended with no
-                      violation, and an ECO that routes the net again has not yet succeeded (*Closure at the
-                      outline, one clean make signoff*). The unit is not signed off until a run passes.
-tile latency          missed in that run, which ran no tile bench, so the latency script found no figure (section
-                      Input and output). The make signoff flow now runs the tile bench before the own checks.
+routing ECO           The top's flow routes the nets named in flow/moorea_mrs/eco_nets.txt again after routing
+                      (one net, _0317_, which the router had left 24 nm short of a VSS via's M4 landing). The list
+                      was read from a sign-off run, and a layout that changes upstream needs it read again.
+clock spacing         Sign-off holds nets with a non-default rule to the LEF's spacing. The router, reading the
+                      routed top back, counts 70 places on M1 and M2 where a clock net is closer than its
+                      double-spacing rule; they meet the LEF's spacing (*Release 1.0*).
 power                 over the workload's steady traffic at TT only, without glitches, with every tile at
                       u_tile_01's figure (section Power).
 IR drop               static only, at TT. Current density and dynamic drop are not judged.
 DRC                   sampled, the top deck on 273 of the die's 1,365 windows and the tile's on 36 of 75. Markers
-                      in the rules that stock blocks also break are not judged (242,845 at the top, 11,663 in the
+                      in the rules that stock blocks also break are not judged (242,843 at the top, 11,663 in the
                       tile).
 LVS                   ASAP7 has no LVS deck. The GDS metal and vias were traced to the cells' pins, no device was
                       extracted, and the top traced the tiles only to their pins.

@@ -732,8 +732,8 @@ each side. In height it holds the south strip (28.08 um), sixteen tiles at a pit
 channels, and a north margin of 4.05 um (the top's floorplan report). The outline is part of the specification's
 limits as die-area goals of 7,060 um2 for the tile and 134,965 um2 for the die.
 
-At the make signoff run of commit 82e12e1 from a clean checkout the tile is signed off and the top is not, for
-one routing spot in the strip that an ECO has yet to clear (README, section Status).
+At the make signoff run of commit adf041d from a clean checkout, release 1.0, both levels are signed off, and
+pass the release bars too (README, section Release 1.0).
 
 The tiles stand in one column above the south strip. In the strip the queue and serializer sit above the input
 pins, the collector above the output pins, and the APB slave and the synchronizers at the west. Inside a tile the

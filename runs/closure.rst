@@ -191,6 +191,8 @@ ECO had not touched:
 This is the known behaviour of detailed_route on a routed block. The next ECO drops that net's wires too, or all
 wires with their guides kept, and is verified by sign-off's routing and DRC checks before it joins the flow as a
 stage between routing and the final stage. The three markers stand in signoff/pending until then.
+The stage that followed runs only the router's first two passes and cleared the spot; the clean run of commit
+adf041d then passed at both levels (runs/release_1_0.rst).
 
 Before and after
 ----------------

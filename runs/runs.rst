@@ -163,6 +163,33 @@ picoseconds.
      - 2 markers at one spot (242,845 stock markers)
      - 1,239 (top cells)
      - 82e12e1, runs/closure.rst
+   * - moorea_mrs, routing ECO trial on the 82e12e1 build
+     - routing and drc only, PASS but for the pending rows it cleared
+     -
+     -
+     -
+     -
+     - 0 (242,843 stock markers)
+     - 1,239 (top cells)
+     - adf041d, runs/release_1_0.rst
+   * - mrs_tile, make signoff from a clean clone, release 1.0
+     - GDS, SIGNOFF PASS, and PASS with --release
+     - +7.6
+     - 0
+     - +6.2
+     - 0
+     - 0 (11,663 stock markers)
+     - 4,426 (65%)
+     - adf041d, runs/release_1_0.rst
+   * - moorea_mrs, make signoff from a clean clone, release 1.0
+     - GDS, SIGNOFF PASS, and PASS with --release
+     - +22.8
+     - 0
+     - +2.7
+     - 0
+     - 0 (242,843 stock markers)
+     - 1,239 (top cells)
+     - adf041d, runs/release_1_0.rst
 
 Records of the runs
 -------------------
@@ -217,3 +244,7 @@ not run, the stack skew at 120.9 ps and no four-state simulation. The second pas
 (runs/second_pass.rst) cleared all of them, and both levels give SIGNOFF PASS. Its first full top run failed only
 on record, because runs/signoff.csv held no row for the top yet. Four control survivors of the top and one of
 the tile stand, each confirmed by a run in runs/mutants.rst.
+
+The clean make signoff of 82e12e1 (runs/closure.rst) failed the top on one routing spot that the router had not
+counted, and two tile latency scripts for want of a tile bench log. The routing ECO stage and the tile bench in
+make signoff cleared both, and the clean run of adf041d passed everything (runs/release_1_0.rst).

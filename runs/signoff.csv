@@ -8,11 +8,11 @@ moorea_mrs,core_area_um2,132688
 moorea_mrs,die_area_um2,134964
 moorea_mrs,excepted_endpoints,164
 moorea_mrs,exceptions,22
-moorea_mrs,hold_slack_ns,0.002653
+moorea_mrs,hold_slack_ns,0.002652
 moorea_mrs,max_delays_ns,0.889
 moorea_mrs,period_ns,0.889
 moorea_mrs,power_mw,228.193
-moorea_mrs,setup_slack_ns,0.022781
+moorea_mrs,setup_slack_ns,0.022777
 moorea_mrs,synth_cells,5397
 moorea_mrs,timed_endpoints,12272
 moorea_mrs,wire_length_um,80121.1
