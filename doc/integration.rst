@@ -361,7 +361,7 @@ power                 over the workload's steady traffic at TT only, without gli
 IR drop               static only, at TT. Current density and dynamic drop are not judged.
 DRC                   sampled, the top deck on 273 of the die's 1,365 windows and the tile's on 36 of 75. Markers
                       in the rules that stock blocks also break are not judged (242,843 at the top, 11,663 in the
-                      tile).
+                      tile). A second draw at the top (--seed 2) passed too.
 LVS                   ASAP7 has no LVS deck. The GDS metal and vias were traced to the cells' pins, no device was
                       extracted, and the top traced the tiles only to their pins.
 equivalence           RTL and netlist compared with scan_en at 0 and without the scan outputs, which the scan shift

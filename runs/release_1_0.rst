@@ -206,13 +206,17 @@ All 26 own scripts passed on the files that sign-off judged (build/scripts/logs 
 The tile's latency scripts, which missed in the 82e12e1 run for want of a tile bench log, pass now that
 make signoff runs the tile bench before them.
 
+Clean-clone CI (.ci/run with an empty HOME, on 8 cores) passed 11 of 11 on adf041d in about 12 minutes.
+
 What was not checked, and known weaknesses
 ------------------------------------------
 
 Nothing is open in signoff/pending. The following were not checked, or are weaker than a reader might assume:
 
 - DRC ran on the windows that sign-off draws: 273 of the top's 1,365 and 36 of the tile's 75. Markers in the 18
-  rules (top) and 13 rules (tile) that stock blocks break too are not judged: 242,843 and 11,663.
+  rules (top) and 13 rules (tile) that stock blocks break too are not judged: 242,843 and 11,663. A second draw
+  at the top on the same build (signoff run --only drc --seed 2) passed too, 3 of 3 items, with 245,630
+  stock-class markers in its 273 windows; how far its windows overlap the first draw's was not worked out.
 - Sign-off's routing check holds nets with a non-default rule to the LEF's spacing. The router, reading the
   routed top back in the ECO stage, counts 70 places where a clock net is closer to a rail, a cell or another
   net than its double-spacing rule asks, on M1 and M2; they meet the LEF's spacing.
