@@ -14,6 +14,31 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates resized: $gates"
 
+# A gate of the multiply-add stands beside its enable logic, up to 50 um from the middle of the
+# registers that it clocks, and the wire from it to its tree then reached 55 ps of slew at SS. Each
+# gate more than 20 um from the middle of its registers moves there; its enable comes from one flop
+# and has the slack for the longer wire.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$inst getLocation] x y
+  if {hypot($middle_x - $x, $middle_y - $y) > 20 * [$block getDbUnitsPerMicron]} {
+    $inst setLocation $middle_x $middle_y
+    incr moved
+  }
+}
+puts "clock gates moved to their registers: $moved"
+
 # root buffer on the clock pin in the middle of the south edge, so that the port drives no long wire
 set port_net [[$block findBTerm clk_core] getNet]
 set tree_net [odb::dbNet_create $block clk_core_root]
@@ -35,18 +60,52 @@ detailed_placement
 # The platform estimates clock wires at 51 ohm/um, but the tree runs on M4 and M5 (20 and 19 ohm/um).
 set_wire_rc -clock -layers {M4 M5}
 
-# The H-tree stops splitting at 15 sinks, so one branch buffer drove nine leaf buffers over
-# 20 um and reached 65 ps at SS on the routed estimate. A fanout limit of 8, which the tree
-# builder follows, and a buffer every 10 um keep every level below the 60 ps clock slew limit.
-set_max_fanout 8 [current_design]
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -distance_between_buffers 10 -repair_clock_nets
+# Leaf clusters of up to 30 registers within 25 um, each driven by a BUFx6f, which holds such a
+# cluster (about 14 fF of clock pins and 10 fF of wire) to 45 ps at SS; the levels above are BUFx4f
+# and BUFx6f. Only the port buffer is a BUFx12f. The tree builder's dummy loads, which balanced
+# branches by adding capacitance, are left out: the port registers are balanced below instead.
+clock_tree_synthesis -root_buf BUFx6f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 25 \
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_L -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The port registers must stay within a few ps of their mean, which the neighbours' port budgets
+# count from. The constant chain's output registers come off its gate's shallow tree about 40 ps
+# early, so the registers more than 12 ps before the mean at SS get a BUFx3 in front of them, one for
+# each leaf net, for up to three passes.
+set port_registers [port_registers {clk_core s_scan_en n_scan_en}]
+set delays 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+      dict set arrivals [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set early {}
+  dict for {pin arrival} $arrivals {
+    if {$arrival < $mean - 12} {
+      dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+  }
+  puts [format "port register balance %d: mean %.1f ps at slow, %d early registers on %d nets" \
+    $pass $mean [llength [concat {*}[dict values $early]]] [dict size $early]]
+  if {![dict size $early]} break
+  dict for {net pins} $early {
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net [get_nets $net] -load_pins [get_pins $pins] \
+      -buffer_name clkdelay_$delays -net_name clkdelay_net_$delays
+    incr delays
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # drivers of clock nets with a sink above 45 ps at SS go up one size, which leaves room for the routed wires
 set larger {
+  BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 }
