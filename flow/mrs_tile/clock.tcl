@@ -135,6 +135,32 @@ estimate_parasitics -placement
 # setup at SS, then hold at FF with the neighbours' 50 ps clock offset already in the budgets;
 # the margin covers the 4 to 6 ps that a tile loses in flat timing of the stack
 repair_timing -setup -repair_tns 100
+
+# An RVT scan flop draws about 7% less clock-pin power than the LVT one, and its clock-to-output
+# at SS is some 26 ps longer and its setup time some 10 ps. Every flop with 40 ps of setup slack at
+# its data input and at its output takes the RVT flavor; the slacks are read for all flops first,
+# because timing updates after each swap.
+set rvt_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} continue
+  set slack 1e9
+  foreach pin {D QN} {
+    set value [get_property [get_pins [$inst getName]/$pin] slack_max]
+    if {$value ne "INF"} {
+      set slack [expr {min($slack, $value)}]
+    }
+  }
+  if {$slack >= 40} {
+    lappend rvt_flops $inst ${base}_ASAP7_75t_R
+  }
+}
+foreach {inst master} $rvt_flops {
+  $inst swapMaster [$db findMaster $master]
+}
+puts "flops taken to rvt: [expr {[llength $rvt_flops] / 2}]"
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
 repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
