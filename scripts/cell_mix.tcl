@@ -41,8 +41,8 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
-  # the tree builder names its buffers clkbuf* and its dummy loads clkload*
-  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+  # the tree builder names its buffers clkbuf*, delaybuf* and clkload*; the flows add clock_root, clkdelay* and clk_*
+  if {[regexp {^(clkbuf|clkload|delaybuf|clkdelay|clock_root|clk_trunk_|clk_strip_delay_)} [$inst getName]]} {
     incr clock_buffers
   }
   if {[string match $hold_pattern [$inst getName]]} {
