@@ -17,6 +17,16 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 estimate_parasitics -global_routing
 report_stage 5_grt
 
+# The placement's estimate can miss the routed slew of a long fan-out in the strip: in the make signoff
+# run of commit 8b04054 the input queue's read pointer reached 69 multiplexer inputs through one BUFx6f at
+# 428 ps at SS, against the cells' 320 ps, after 312 ps on the placement's estimate. Slew and load are
+# repaired again on the routed parasitics, as in the tile, with 10% of margin for detailed routing.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
 # repair on the routed parasitics, in the strip only
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
