@@ -796,6 +796,44 @@ the top tree's insertion delay (about 300 ps at SS to the tiles, plan estimate) 
 400 ps port delays (design review finding R6). The strip's port registers must stay within sign-off's port skew
 window of that mean.
 
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+A tile has 3,801 registers on its 143 × 48 um core. 3,655 of them sit behind 25 clock gates, and the other 146
+and the gates themselves hang on the tree's root net. In steady traffic the constant store's 1,440 registers are
+gated off, so the multiply-add's 1,746 registers and the ungated ones set the tree's power. The tree is built at
+the clock stage (flow/mrs_tile/clock.tcl) to a slew bound of 45 ps at SS on every clock pin. Sign-off holds clock
+slew to 60 ps at TT, and SS slew runs about 1.5 times TT, so the stage's bound is the binding one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Choice and reason
+   * - leaf buffer
+     - BUFx6f, which drives 20 fF within 45 ps at SS. Thirty SDFHx1 clock pins take 14 fF (0.46 fF each),
+       which leaves about 6 fF, some 35 um of M4 and M5, for the wire of a cluster.
+   * - leaf cluster
+     - up to 30 registers within 25 um. The slew pass takes the few leaf buffers that exceed 45 ps to BUFx12f.
+   * - upper levels
+     - BUFx4f and BUFx6f, with a BUFx12f only at the clock pin, where the port drives the whole tile
+   * - clock gates
+     - ICGx4, each at the middle of its registers when it stands more than 20 um from it. Six gates of the
+       multiply-add, the constant store's, one of the frame buffer's and the return path's south gate are moved.
+   * - port registers
+     - within 25 ps of each other at SS. Registers more than 12 ps before the mean of the port registers get a
+       BUFx3 on their leaf net, because the constant chain's output registers otherwise come about 40 ps early off
+       their gate's shallow tree.
+   * - flops
+     - RVT where a flop has 40 ps of setup slack at its data input and at its output, which is about 7% less
+       clock-pin power than LVT at 26 ps more clock-to-output at SS. The rest, on the multiply-add's critical
+       paths, stay LVT.
+
+The tree builder's dummy loads are not used, since they balance branches by adding capacitance. At the clock stage
+the tree has 354 cells against 869 in release 1.0, and the mean register latency at SS is 255 ps against 278 ps
+(runs/clock_tree_trials.rst).
+
 Sizes and margins
 -----------------
 

@@ -284,3 +284,152 @@ selftest-latency:
 	@printf 'FIGURE latency_cycles 408\nFIGURE latency_cycles 471\nBENCH PASS\n' > $(SCRIPTS_BAD)/latency.log
 	@$(SCRIPTS_EXPECT) selftest_latency $(SCRIPTS_BAD)/latency_check.log 'latency_cycles 471, limit 470' \
 	  python3 scripts/latency.py --key latency_total --figure latency_cycles --max 470 $(SCRIPTS_BAD)/latency.log
+
+# power of each tile at its own activity
+POWER_BUILD ?= $(SCRIPTS_BUILD)/power_tiles
+POWER_THREADS ?= 4
+POWER_PLUSARGS ?= +test=workload
+POWER_TILE_NETLIST ?= $(SCRIPTS_TILE_SIGNOFF)/layout/final.v
+POWER_TILE_ODB ?= $(SCRIPTS_TILE_SIGNOFF)/layout/final.odb
+POWER_TILE_SPEF ?= $(SCRIPTS_TILE_SIGNOFF)/parasitics/TT.spef
+POWER_SUMMARY ?= runs/power_tiles.txt
+POWER_MIN_ANNOTATED_PCT ?= 95
+
+scripts_power = python3 scripts/power_tiles.py --models $(or $(1),$(SCRIPTS_MODELS)) --bench-models $(TB_MODELS) \
+  --design designs/moorea_mrs.json --bench $(TB_FILES) --plusargs '$(POWER_PLUSARGS)' --period-ns $(TB_PERIOD_NS) \
+  --sdc constraints/mrs_tile_func.sdc --liberty "$(call scripts_liberty,TT)" --reference $(SCRIPTS_TILE_SIGNOFF)/power \
+  --min-annotated-pct $(POWER_MIN_ANNOTATED_PCT) --build $(POWER_BUILD) --threads $(POWER_THREADS)
+
+.PHONY: power-tiles power-cts selftest-power-tiles
+
+power-tiles: $(SCRIPTS_MODELS)
+	@mkdir -p $(POWER_BUILD)/final
+	@set -o pipefail; $(scripts_power) --name power_tiles --netlist $(POWER_TILE_NETLIST) --odb $(POWER_TILE_ODB) \
+	  --spef $(POWER_TILE_SPEF) --strip $(SCRIPTS_TOP_SIGNOFF)/power/instances.tsv --output $(POWER_BUILD)/final \
+	  --summary $(POWER_SUMMARY) | tee $(POWER_BUILD)/final/power_tiles.log
+
+# power at the clock-tree stage, with parasitics from placement
+POWER_CTS_ODB ?= build/mrs_tile/4_cts.odb
+POWER_CTS_TILES ?= u_tile_01
+POWER_CTS_OUTPUT ?= $(POWER_BUILD)/cts/$(subst /,_,$(patsubst %/,%,$(dir $(POWER_CTS_ODB))))
+POWER_CTS_SUMMARY ?= $(POWER_CTS_OUTPUT)/power_cts.txt
+
+# The database is no prerequisite, because the flow's rule for it would run the clock stage again.
+power-cts: $(SCRIPTS_MODELS)
+	@test -f $(POWER_CTS_ODB) || { echo "MISS power_cts: $(POWER_CTS_ODB) does not exist"; exit 1; }
+	@mkdir -p $(POWER_CTS_OUTPUT)
+	@if [ ! $(POWER_CTS_OUTPUT)/mrs_tile.spef -nt $(POWER_CTS_ODB) ] || [ scripts/early_views.tcl -nt $(POWER_CTS_OUTPUT)/mrs_tile.spef ]; then \
+	  FLOW_THREADS=$(SCRIPTS_THREADS) FLOW_CORNERS=typical SCRIPTS_ODB=$(POWER_CTS_ODB) \
+	    SCRIPTS_SPEF=$(POWER_CTS_OUTPUT)/mrs_tile.spef SCRIPTS_NETLIST=$(POWER_CTS_OUTPUT)/mrs_tile.v \
+	    $(SCRIPTS_OPENROAD) scripts/early_views.tcl > $(POWER_CTS_OUTPUT)/early_views.log 2>&1 \
+	    || { tail -5 $(POWER_CTS_OUTPUT)/early_views.log; rm -f $(POWER_CTS_OUTPUT)/mrs_tile.spef; \
+	         echo "MISS power_cts: no estimated views of $(POWER_CTS_ODB)"; exit 1; }; \
+	fi
+	@set -o pipefail; $(scripts_power) --name power_cts --netlist $(POWER_CTS_OUTPUT)/mrs_tile.v --odb $(POWER_CTS_ODB) \
+	  --spef $(POWER_CTS_OUTPUT)/mrs_tile.spef --tiles $(POWER_CTS_TILES) --strip $(SCRIPTS_TOP_SIGNOFF)/power/instances.tsv \
+	  --output $(POWER_CTS_OUTPUT) --summary $(POWER_CTS_SUMMARY) | tee $(POWER_CTS_OUTPUT)/power_cts.log
+
+# A kit cell without a model, a database whose nets are named otherwise than the netlist's, and a window that
+# ends after the run. The last two reuse the simulation that make power-tiles built.
+POWER_SELFTESTS := selftest-power-tiles-model selftest-power-tiles-annotation selftest-power-tiles-window
+.PHONY: $(POWER_SELFTESTS)
+
+selftest-power-tiles:
+	$(call scripts_group,$(POWER_SELFTESTS),selftest-power-tiles)
+
+selftest-power-tiles-model: $(SCRIPTS_MODELS)
+	@mkdir -p $(SCRIPTS_BAD)
+	@awk '/^module INVx1_ASAP7_75t_R\(/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' $(SCRIPTS_MODELS) \
+	  > $(SCRIPTS_BAD)/cells_without_inverter.v
+	@$(SCRIPTS_EXPECT) selftest_power_tiles_model $(SCRIPTS_BAD)/power_tiles_model.log \
+	  'no simulation model for INVx1_ASAP7_75t_R$$' \
+	  $(call scripts_power,$(SCRIPTS_BAD)/cells_without_inverter.v) --name power_tiles --netlist $(POWER_TILE_NETLIST) \
+	  --odb $(POWER_TILE_ODB) --spef $(POWER_TILE_SPEF) --output $(SCRIPTS_BAD)/power_tiles_model
+
+selftest-power-tiles-annotation: $(SCRIPTS_MODELS)
+	@mkdir -p $(SCRIPTS_BAD)
+	@env SCRIPTS_ODB=$(POWER_TILE_ODB) SCRIPTS_OUTPUT=$(SCRIPTS_BAD)/mrs_tile_renamed.odb \
+	  $(SCRIPTS_OPENROAD) scripts/selftest_power.tcl > $(SCRIPTS_BAD)/renamed.log 2>&1 \
+	  || { tail -3 $(SCRIPTS_BAD)/renamed.log; exit 1; }
+	@$(SCRIPTS_EXPECT) selftest_power_tiles_annotation $(SCRIPTS_BAD)/power_tiles_annotation.log \
+	  'u_tile_01 has [0-9.]+% of its [0-9]+ pins annotated, below 95%' \
+	  $(scripts_power) --name power_tiles --netlist $(POWER_TILE_NETLIST) --odb $(SCRIPTS_BAD)/mrs_tile_renamed.odb \
+	  --spef $(POWER_TILE_SPEF) --tiles u_tile_01 --output $(SCRIPTS_BAD)/power_tiles_annotation
+
+selftest-power-tiles-window: $(SCRIPTS_MODELS)
+	@mkdir -p $(SCRIPTS_BAD)
+	@$(SCRIPTS_EXPECT) selftest_power_tiles_window $(SCRIPTS_BAD)/power_tiles_window.log \
+	  'u_tile_01: the run ended at [0-9.]+ ns, before the end of the window at 60000.0 ns' \
+	  $(scripts_power) --name power_tiles --netlist $(POWER_TILE_NETLIST) --odb $(POWER_TILE_ODB) \
+	  --spef $(POWER_TILE_SPEF) --window 22114.8:60000 --tiles u_tile_01 --output $(SCRIPTS_BAD)/power_tiles_window
+
+# power by kind and by unit, from the per-instance table of a power run
+SCRIPTS_POWER_RUN ?= the sign-off run in build/signoff
+SCRIPTS_POWER_OUTPUT ?= runs
+SCRIPTS_POWER_TILE_ODB ?= $(SCRIPTS_TILE_SIGNOFF)/layout/final.odb
+SCRIPTS_POWER_TILE_TABLE ?= $(SCRIPTS_TILE_SIGNOFF)/power/instances.tsv
+SCRIPTS_POWER_TILE_REPORT ?= $(SCRIPTS_TILE_SIGNOFF)/report.json
+SCRIPTS_POWER_TOP_ODB ?= $(SCRIPTS_TOP_SIGNOFF)/layout/final.odb
+SCRIPTS_POWER_TOP_TABLE ?= $(SCRIPTS_TOP_SIGNOFF)/power/instances.tsv
+SCRIPTS_POWER_TOP_REPORT ?= $(SCRIPTS_TOP_SIGNOFF)/report.json
+
+# level, database, table, report (empty for none), output
+scripts_power_breakdown = env SCRIPTS_LEVEL=$(strip $(1)) SCRIPTS_ODB=$(strip $(2)) SCRIPTS_POWER_TABLE=$(strip $(3)) \
+  SCRIPTS_POWER_REPORT=$(strip $(4)) SCRIPTS_OUTPUT=$(strip $(5)) SCRIPTS_RUN='$(SCRIPTS_POWER_RUN)' \
+  $(SCRIPTS_OPENROAD) scripts/power_breakdown.tcl
+
+.PHONY: power-breakdown power-breakdown-tile power-breakdown-top
+
+power-breakdown: power-breakdown-tile power-breakdown-top
+
+power-breakdown-tile:
+	@mkdir -p $(SCRIPTS_LOGS) $(SCRIPTS_POWER_OUTPUT)
+	@set -o pipefail; $(call scripts_power_breakdown,mrs_tile,$(SCRIPTS_POWER_TILE_ODB),$(SCRIPTS_POWER_TILE_TABLE),\
+	  $(SCRIPTS_POWER_TILE_REPORT),$(SCRIPTS_POWER_OUTPUT)/power_breakdown_mrs_tile.txt) 2>&1 \
+	  | tee $(SCRIPTS_LOGS)/power_breakdown_mrs_tile.log
+
+power-breakdown-top:
+	@mkdir -p $(SCRIPTS_LOGS) $(SCRIPTS_POWER_OUTPUT)
+	@set -o pipefail; $(call scripts_power_breakdown,moorea_mrs,$(SCRIPTS_POWER_TOP_ODB),$(SCRIPTS_POWER_TOP_TABLE),\
+	  $(SCRIPTS_POWER_TOP_REPORT),$(SCRIPTS_POWER_OUTPUT)/power_breakdown_moorea_mrs.txt) 2>&1 \
+	  | tee $(SCRIPTS_LOGS)/power_breakdown_moorea_mrs.log
+
+# The tile's table without its switching column, with a placement buffer renamed, with a row for a
+# cell that the database lacks, and with the clock root at a hundred times its power.
+SCRIPTS_POWER_BAD := $(SCRIPTS_BAD)/power_breakdown
+SCRIPTS_POWER_SELFTESTS := selftest-power-breakdown-column selftest-power-breakdown-name \
+  selftest-power-breakdown-absent selftest-power-breakdown-report
+scripts_power_bad = $(call scripts_power_breakdown,mrs_tile,$(SCRIPTS_POWER_TILE_ODB),$(SCRIPTS_POWER_BAD)/$(1).tsv,\
+  $(SCRIPTS_POWER_TILE_REPORT),$(SCRIPTS_POWER_BAD)/$(1).txt)
+
+.PHONY: selftest-power-breakdown $(SCRIPTS_POWER_SELFTESTS)
+
+selftest-power-breakdown:
+	$(call scripts_group,$(SCRIPTS_POWER_SELFTESTS),selftest-power-breakdown)
+
+selftest-power-breakdown-column:
+	@mkdir -p $(SCRIPTS_POWER_BAD)
+	@cut -f 1-3,5- $(SCRIPTS_POWER_TILE_TABLE) > $(SCRIPTS_POWER_BAD)/column.tsv
+	@$(SCRIPTS_EXPECT) selftest_power_breakdown_column $(SCRIPTS_POWER_BAD)/column.log 'has no column switching_w' \
+	  $(call scripts_power_bad,column)
+
+selftest-power-breakdown-name:
+	@mkdir -p $(SCRIPTS_POWER_BAD)
+	@awk -F '\t' -v OFS='\t' '!done && $$1 ~ /^place[0-9]+$$/ { $$1 = "spare" substr($$1, 6); done = 1 } 1' \
+	  $(SCRIPTS_POWER_TILE_TABLE) > $(SCRIPTS_POWER_BAD)/name.tsv
+	@$(SCRIPTS_EXPECT) selftest_power_breakdown_name $(SCRIPTS_POWER_BAD)/name.log 'instance spare[0-9]+ .* matches no kind' \
+	  $(call scripts_power_bad,name)
+
+selftest-power-breakdown-absent:
+	@mkdir -p $(SCRIPTS_POWER_BAD)
+	@{ cat $(SCRIPTS_POWER_TILE_TABLE); printf 'place999999\tBUFx2_ASAP7_75t_L\t0.0\t0.0\t0.0\t0.0\n'; } \
+	  > $(SCRIPTS_POWER_BAD)/absent.tsv
+	@$(SCRIPTS_EXPECT) selftest_power_breakdown_absent $(SCRIPTS_POWER_BAD)/absent.log 'place999999 .* not in the database' \
+	  $(call scripts_power_bad,absent)
+
+selftest-power-breakdown-report:
+	@mkdir -p $(SCRIPTS_POWER_BAD)
+	@awk -F '\t' -v OFS='\t' -v CONVFMT=%.17g '$$1 == "clock_root" { for (i = 3; i <= 6; i++) $$i *= 100 } 1' \
+	  $(SCRIPTS_POWER_TILE_TABLE) > $(SCRIPTS_POWER_BAD)/report.tsv
+	@$(SCRIPTS_EXPECT) selftest_power_breakdown_report $(SCRIPTS_POWER_BAD)/report.log \
+	  'table total [0-9.]+ mW differs from sign-off' $(call scripts_power_bad,report)

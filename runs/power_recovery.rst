@@ -1,0 +1,158 @@
+Power recovery toward release 1.1
+=================================
+
+Release 1.0 (commit adf041d) drew 14.09 mW a tile and 228.19 mW a unit at TT over the workload's steady traffic,
+twice the plan's estimate. This record gives the measurements that located the power, the changes that were
+made, the make signoff run of commit 8b04054 from a clean clone, the top-level miss that it found, and the fix.
+
+Where the power went
+--------------------
+
+make power-breakdown (scripts/power_breakdown.tcl) splits sign-off's per-instance power table of each level by
+kind and by unit. On release 1.0 (runs/power_breakdown_mrs_tile_release_1_0.txt) the tile's clock tree drew
+4.84 mW, 34% of the tile, in 869 cells, every buffer a BUFx12f. The multiply-add drew 11.96 mW of the 14.09 mW:
+3.54 mW in its 1,746 flops, 3.76 mW in its share of the tree, 3.65 mW of logic and 0.94 mW of placement buffers.
+
+make power-tiles (scripts/power_tiles.py) measures every tile at its own activity by the method of sign-off's
+power check, with the sixteen tiles as netlists in the workload run (runs/power_tiles_release_1_0.txt). Tile 1
+reads 14.086 mW, equal to sign-off's figure. It is not the largest tile: tile 2, which runs ten of the eleven
+slots of the mixed-radix triangle, draws 17.75 mW, and the sixteen tiles and the strip sum to 234.08 mW against
+sign-off's 228.19 mW. Sign-off counts every tile at tile 1's figure.
+
+make power-cts gives the same measurement on a clock-tree database with parasitics estimated from placement.
+On release 1.0's it reads 14.081 mW against the routed 14.086 mW (runs/power_cts_release_1_0.txt). Because every new
+netlist needs a 35 minute simulation build, the tree trials were judged with a faster estimate that reuses the
+release 1.0 activity by name (runs/clock_tree_trials.rst), which read 14.10 mW on the same database.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Commit
+     - Change
+     - Reason
+   * - 5dc8199
+     - tile tree of BUFx6f leaves over clusters of 30 registers within 25 um, BUFx4f and BUFx6f above, no
+       dummy loads, gates more than 20 um from their registers moved to their middle, BUFx3 ahead of port
+       registers more than 12 ps before their mean; tile outline taken as fixed plan values; empty routing
+       ECO list at the top
+     - the tree's own buffers drew most of its power; runs/clock_tree_trials.rst
+   * - 1a74607
+     - flops with 40 ps of setup slack at D and QN take the RVT flavor (3,630 of 3,801)
+     - about 7% less clock-pin power a flop
+   * - 8b04054
+     - cell_mix counts the whole clock tree
+     - the figure left out delay buffers and the port buffer
+   * - 0614241
+     - the top repairs slew and load again on the global-route parasitics
+     - the top-level miss below
+
+The tile's RTL, constraints and limits did not change, and neither did the top's RTL, floorplan, grid or tree.
+
+The make signoff run of commit 8b04054
+--------------------------------------
+
+A clean clone of 8b04054, build/ linked to an empty folder under /var/cache, every stage at 8 threads,
+SIGNOFF_RECORD=1 make signoff, started at 00:33.
+
+.. code-block:: text
+
+   PASS tile_build (4360 s)
+   PASS tile_signoff (2276 s)
+   PASS top_build (2673 s)
+   SIGNOFF PASS mrs_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The tile's floorplan, placement and clock-tree databases were byte for byte those of the trials. The top's
+sign-off failed its electrical check:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 64 s
+           fail slew/func/SS: 69 pins over; worst _7257_/A1 0.4276 ns (at most 0.32), _7275_/A1 0.4275 ns (at most 0.32)
+
+The 69 pins are the A1 inputs of the input queue's read multiplexer (AO21x1), all on net net401, which one
+BUFx6f (place402) drives from u_input_queue.read_pointer[0] across 55 um of the strip. On the placement's estimate
+the pin read 312 ps, 8 ps inside the limit, so repair_design at placement left it, and routed it reads 428 ps.
+In release 1.0 the same fan-out had come out split into smaller buffers. The new tile views gave the strip a
+new placement, and the top's flow, unlike the tile's, had no slew repair after placement.
+
+Commit 0614241 adds repair_design, with 10% of slew and load margin, on the global-route parasitics of the top's
+route stage, ahead of its timing repair, as the tile's global-route stage already does.
+
+The tile, release 1.0 against the 8b04054 run
+---------------------------------------------
+
+Both columns are sign-off's figures (build/signoff/mrs_tile/report.json of each run) unless the row names a report
+or a script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.0 (adf041d)
+     - 8b04054
+   * - power at TT, workload's steady traffic
+     - 14.09 mW
+     - 10.89 mW
+   * - clock tree (power breakdown)
+     - 4.84 mW, 869 cells
+     - 1.87 mW, 354 cells
+   * - flops (power breakdown)
+     - 4.11 mW
+     - 3.98 mW
+   * - logic / placement buffers / hold buffers
+     - 3.78 / 0.99 / 0.21 mW
+     - 3.77 / 0.99 / 0.16 mW
+   * - sign-off's clock power (tree and gates)
+     - 4.92 mW
+     - 1.92 mW
+   * - leakage
+     - 0.039 mW
+     - 0.028 mW
+   * - setup at SS / hold at FF
+     - +7.6 / +6.2 ps
+     - +12.8 / +5.3 ps
+   * - clock-pin slew at TT (sign-off)
+     - 37.5 ps
+     - 42.4 ps
+   * - worst clock pin at SS, clock-tree stage / final (flow reports)
+     - 55.7 / 55.2 ps
+     - 45.0 / 52.7 ps
+   * - register latency at SS, mean (final clock report)
+     - 267.1 ps
+     - 238.9 ps
+   * - register latency spread at SS (final clock report)
+     - 252.2 to 290.1 ps
+     - 215.5 to 285.5 ps
+   * - port registers from their mean (sign-off, window 44.45 ps)
+     - 22.6 ps
+     - 33.9 ps
+   * - static IR drop
+     - 0.34%
+     - 0.23%
+   * - placed cells / cell area / utilization of the core
+     - 31,907 / 4,426 um2 / 64.6%
+     - 30,890 / 4,248 um2 / 62.0%
+   * - hold buffers (stage report)
+     - 1,482, 2.44% of cell area
+     - 994, 1.71%
+   * - SLVT cells (stage report)
+     - 0.5%
+     - 0.6%
+   * - wire length
+     - 138,991 um
+     - 136,514 um
+
+The netlist that the floorplan reads is the frozen one, 4,095.0 um2 of cells after the scan swap, which is
+59.8% of the fixed core against the 60% from which the outline was set (floorplan log).
+
+Not yet done
+------------
+
+Release 1.1 needs one make signoff from a clean clone of the commit that holds the top's fix, with both levels
+passing, then --release on each level and two more DRC draws at the top. Until that run the top's figures, the
+per-tile figures of the new tile and the top's IR drop with the largest tile are not measured on one build.

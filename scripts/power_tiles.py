@@ -1,0 +1,453 @@
+#!/usr/bin/env python3
+
+import argparse
+import csv
+import hashlib
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+MODULE = re.compile(r"^\s*module\s+([A-Za-z_][\w$]*)", re.M)
+DECLARATION = re.compile(r"(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*")
+INSTANCE = re.compile(r"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)", re.S)
+KEYWORDS = {"assign", "supply0", "supply1", "reg", "tri", "wand", "wor"}
+CONNECTION = re.compile(r"\.([A-Za-z_][\w$]*)\s*\(\s*(\\\S+ |[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bh][0-9a-fA-F]+)?\s*\)")
+PIN = re.compile(r"(?:^|[\s,(])\.[A-Za-z_]")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)\w*_ASAP7_75t_\w+$")
+RTL_USE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:#\s*\(.*?\)\s*)?([A-Za-z_]\w*)\s*\(", re.M | re.S)
+WORD_BITS = 64
+VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign",
+                   "unique", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"]
+
+
+class Miss(Exception):
+    pass
+
+
+def plain(expression):
+    """the database's name of a netlist net: no escape, no trailing space"""
+    expression = expression.strip()
+    return expression[1:] if expression.startswith("\\") else expression
+
+
+def read_netlist(path, top):
+    with open(path) as netlist:
+        text = netlist.read()
+    start = re.search(r"^\s*module\s+" + re.escape(top) + r"\s*\(.*?\);", text, re.M | re.S)
+    if not start:
+        raise Miss(f"no module {top} in {path}")
+    end = text.find("endmodule", start.end())
+    if end < 0:
+        raise Miss(f"module {top} in {path} has no endmodule")
+    body = re.sub(r"//[^\n]*|/\*.*?\*/", "", text[start.end():end], flags=re.S)
+
+    # every statement is a declaration or a cell
+    expressions = {}
+    ports = []
+    cells = {}
+    used = set()
+    instances = 0
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        found = DECLARATION.fullmatch(statement)
+        if found:
+            kind, msb, lsb, name = found.groups()
+            if msb is None:
+                bits = [(plain(name), name + (" " if name.startswith("\\") else ""))]
+            else:
+                step = 1 if int(lsb) >= int(msb) else -1
+                bits = [(f"{plain(name)}[{bit}]", f"{name}[{bit}]") for bit in range(int(msb), int(lsb) + step, step)]
+            for net, expression in bits:
+                expressions.setdefault(net, expression)
+                if kind != "wire":
+                    ports.append(net)
+            continue
+        found = INSTANCE.fullmatch(statement)
+        if not found or found.group(1) in KEYWORDS:
+            raise Miss(f"cannot read \"{' '.join(statement.split())[:80]}\" in {path}")
+        cell, name, pins = found.groups()
+        connections = CONNECTION.findall(pins)
+        if len(connections) != len(PIN.findall(pins)):
+            raise Miss(f"cannot read the pins of instance {name} ({cell}) in {path}")
+        instances += 1
+        cells[cell] = cells.get(cell, 0) + 1
+        for _, expression in connections:
+            if expression and "'" not in expression:
+                expressions.setdefault(plain(expression), expression)
+                used.add(plain(expression))
+    if not instances:
+        raise Miss(f"module {top} in {path} has no cells")
+
+    # every port bit and every net on a pin is sampled
+    nets = [net for net in expressions if net in used or net in ports]
+    return {"text": text, "end": end, "cells": cells, "nets": nets, "expressions": expressions,
+            "instances": instances}
+
+
+def defined_modules(path):
+    with open(path) as models:
+        return set(MODULE.findall(models.read()))
+
+
+def instrument(netlist, path, top):
+    """the tile's netlist with a sampler of every net, one word of 64 nets a block"""
+    nets = netlist["nets"]
+    words = (len(nets) + WORD_BITS - 1) // WORD_BITS
+    lines = [
+        "",
+        "  // activity of every net",
+        '  import "DPI-C" function int power_register(string scope, int words);',
+        '  import "DPI-C" function void power_sample(int tile, int index, longint unsigned value);',
+        '  import "DPI-C" function void power_finish(int tile);',
+        f'  int power_tile = power_register($sformatf("%m"), {words});',
+    ]
+    for index in range(words):
+        group = nets[index * WORD_BITS:(index + 1) * WORD_BITS]
+        bits = ", ".join(netlist["expressions"][net] for net in reversed(group))
+        lines.append(f"  always_comb power_sample(power_tile, {index}, 64'({{{bits}}}));")
+    lines.append("  final power_finish(power_tile);")
+    text = netlist["text"]
+    with open(path, "w") as out:
+        out.write(f"// generated by scripts/power_tiles.py from the netlist of {top}: a sampler on every net\n")
+        out.write(text[:netlist["end"]] + "\n".join(lines) + "\n" + text[netlist["end"]:])
+    return words
+
+
+def strip_files(design, tile):
+    """the top's RTL without the tile and the modules that only the tile uses"""
+    with open(design) as file:
+        files = json.load(file)["files"]
+    defines = {}
+    texts = {}
+    for path in files:
+        with open(path) as source:
+            texts[path] = source.read()
+        for module in MODULE.findall(texts[path]):
+            defines[module] = path
+    with open(design) as file:
+        top = json.load(file)["top"]
+    if top not in defines:
+        raise Miss(f"no module {top} in the files of {design}")
+    reached = set()
+    waiting = [top]
+    while waiting:
+        module = waiting.pop()
+        if module in reached or module == tile:
+            continue
+        reached.add(module)
+        body = texts[defines[module]]
+        waiting += [found[0] for found in RTL_USE.findall(body) if found[0] in defines]
+    kept = [path for path in files if not MODULE.findall(texts[path]) or
+            any(module in reached for module in MODULE.findall(texts[path]))]
+    instances = sorted(name for cell, name in RTL_USE.findall(texts[defines[top]]) if cell == tile)
+    return kept, instances
+
+
+def digest(paths, *extra):
+    hashed = hashlib.sha256()
+    for path in paths:
+        hashed.update(path.encode())
+        with open(path, "rb") as file:
+            hashed.update(file.read())
+    for item in extra:
+        hashed.update(repr(item).encode())
+    return hashed.hexdigest()
+
+
+def verilate(build, command, inputs, label, threads):
+    """builds once for the same inputs and flags, whatever the thread count"""
+    stamp = os.path.join(build, "stamp")
+    binary = os.path.join(build, "obj", "simulation")
+    key = digest(inputs, command)
+    command = [*command, "-j", str(threads)]
+    if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == key:
+        print(f"note {label}: simulation of {build} is current")
+        return binary
+    if os.path.exists(stamp):
+        os.remove(stamp)
+    start = time.time()
+    log_path = os.path.join(build, "build.log")
+    with open(log_path, "w") as log:
+        log.write(shlex.join(command) + "\n")
+        log.flush()
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            raise Miss(f"the {label} simulation did not build, see {log_path}")
+    with open(stamp, "w") as file:
+        file.write(key)
+    print(f"note {label}: built in {time.time() - start:.0f} s ({log_path})")
+    return binary
+
+
+def run_bench(binary, arguments, log_path, label, timeout):
+    start = time.time()
+    try:
+        run = subprocess.run([binary, *arguments], capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise Miss(f"the {label} run did not end in {timeout} s")
+    with open(log_path, "w") as log:
+        log.write(shlex.join([binary, *arguments]) + "\n" + run.stdout + run.stderr)
+    lines = [line for line in run.stdout.splitlines()
+             if line.strip() and not line.startswith(("- ", "FIGURE "))]
+    if run.returncode != 0 or not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in run.stdout \
+            or "%Error" in run.stdout + run.stderr:
+        raise Miss(f"the {label} run did not pass, see {log_path}")
+    figures = dict(re.findall(r"^FIGURE (\S+) (\S+)$", run.stdout, re.M))
+    if "steady_from_ns" not in figures or "steady_to_ns" not in figures:
+        raise Miss(f"the {label} run printed no steady window, see {log_path}")
+    simulated = re.search(r"^- Verilator: \$finish at (\S+);", run.stdout, re.M)
+    print(f"note {label}: ran in {time.time() - start:.0f} s" + (f", {simulated.group(1)} simulated" if simulated else ""))
+    return figures["steady_from_ns"], figures["steady_to_ns"]
+
+
+def read_counts(path, nets, words, window):
+    """toggle rate per second and share of time high of every net, over the window"""
+    if not os.path.isfile(path):
+        raise Miss(f"{os.path.basename(path)[:-7]} left no counts, so its simulation did not finish")
+    with open(path) as file:
+        head = file.readline().split()
+        rows = file.read().split("\n")
+    if len(head) != 5 or head[4] != str(words) or len(rows) < len(nets):
+        raise Miss(f"cannot read {path}, which holds {len(rows)} rows for {len(nets)} nets")
+    end, start, stop = (float(value) for value in head[1:4])
+    if end < stop:
+        raise Miss(f"{os.path.basename(path)[:-7]}: the run ended at {end:.1f} ns, "
+                   f"before the end of the window at {stop:.1f} ns")
+    if (start, stop) != tuple(float(value) for value in window):
+        raise Miss(f"{path} counts {start}..{stop} ns, not the window {window[0]}..{window[1]} ns")
+    seconds = (stop - start) * 1e-9
+    activity = {}
+    for index, net in enumerate(nets):
+        fields = rows[index].split()
+        if len(fields) != 2:
+            raise Miss(f"cannot read line {index + 2} of {path}")
+        activity[net] = (int(fields[0]) / seconds, float(fields[1]) / (stop - start))
+    return activity
+
+
+def tile_sums(path):
+    sums = [0.0] * 4
+    rows = 0
+    try:
+        with open(path) as file:
+            for row in csv.DictReader(file, delimiter="\t"):
+                if row["cell"] == "mrs_tile":
+                    continue
+                rows += 1
+                for index, key in enumerate(("internal_w", "switching_w", "leakage_w", "total_w")):
+                    sums[index] += float(row[key])
+    except (OSError, KeyError, ValueError) as error:
+        raise Miss(f"cannot read {path}: {error}")
+    if not rows:
+        raise Miss(f"{path} has no instance rows")
+    return [value * 1e3 for value in sums]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--tile", default="mrs_tile", help="module that the netlist replaces")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--sdc", required=True, help="the tile's functional constraints, for loads and drivers")
+    parser.add_argument("--liberty", required=True, help="kit Liberty of the power corner, space separated")
+    parser.add_argument("--models", action="append", required=True)
+    parser.add_argument("--design", required=True, help="the top's design file, which lists its RTL")
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--bench-models", action="append", default=[], help="cell models for the RTL run")
+    parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--period-ns", required=True)
+    parser.add_argument("--window", help="FROM:TO in ns instead of the RTL run's steady window")
+    parser.add_argument("--tiles", default="all", help="instances to report, comma separated, or all")
+    parser.add_argument("--reference", help="sign-off's power folder of the tile, for its figure")
+    parser.add_argument("--strip", help="sign-off's instance table of the top, for the strip")
+    parser.add_argument("--min-annotated-pct", type=float, default=95.0)
+    parser.add_argument("--build", required=True, help="folder of the simulation builds, shared between runs")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--summary")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+    try:
+        return measure(args)
+    except Miss as miss:
+        print(f"MISS {args.name}: {miss}")
+        return 1
+
+
+def measure(args):
+    for path in [args.netlist, args.odb, args.spef, args.sdc, args.design, args.bench, *args.models,
+                 *args.bench_models, *args.liberty.split()]:
+        if not os.path.isfile(path):
+            raise Miss(f"{path} does not exist")
+    os.makedirs(args.output, exist_ok=True)
+    here = os.path.dirname(os.path.abspath(__file__))
+
+    # the netlist, and a model for every cell
+    netlist = read_netlist(args.netlist, args.tile)
+    known = set()
+    for path in args.models:
+        known |= defined_modules(path)
+    missing = sorted(cell for cell in netlist["cells"] if cell not in known and not PHYSICAL.match(cell))
+    if missing:
+        raise Miss(f"no simulation model for {' '.join(missing)}")
+    print(f"note {args.netlist}: {netlist['instances']} cells, {len(netlist['nets'])} nets sampled")
+
+    rtl, instances = strip_files(args.design, args.tile)
+    tiles = instances if args.tiles == "all" else args.tiles.split(",")
+    if not instances or any(tile not in instances for tile in tiles):
+        raise Miss(f"the top's RTL has {args.tile} instances {' '.join(instances) or 'none'}, not {args.tiles}")
+    plusargs = ["+verilator+seed+1", *args.plusargs.split(), f"+period_ns={args.period_ns}"]
+    bench_top = os.path.splitext(os.path.basename(args.bench))[0]
+
+    # the steady window, from the same run on the RTL
+    if args.window:
+        window = tuple(args.window.split(":"))
+        if len(window) != 2 or not all(re.fullmatch(r"[0-9]+(\.[0-9]*)?", value) for value in window) \
+                or float(window[0]) >= float(window[1]):
+            raise Miss(f"cannot read the window {args.window}, which must be FROM:TO in ns")
+    else:
+        rtl_build = os.path.join(args.build, "rtl")
+        os.makedirs(rtl_build, exist_ok=True)
+        with open(args.design) as file:
+            every_file = json.load(file)["files"]
+        command = ["verilator", *VERILATOR_FLAGS, "--top-module", bench_top, "--Mdir", os.path.join(rtl_build, "obj"),
+                   "-o", "simulation", *args.bench_models, *every_file, args.bench]
+        binary = verilate(rtl_build, command, [*args.bench_models, *every_file, args.bench], "RTL", args.threads)
+        window = run_bench(binary, plusargs, os.path.join(args.output, "rtl_run.log"), "RTL", args.timeout)
+    print(f"note steady window {window[0]} to {window[1]} ns")
+
+    # every tile instance as the netlist, compiled once
+    label = hashlib.sha256(open(args.netlist, "rb").read()).hexdigest()[:12]
+    build = os.path.join(args.build, f"netlist_{label}")
+    os.makedirs(build, exist_ok=True)
+    sampled = os.path.join(build, f"{args.tile}_sampled.sv")
+    words = instrument(netlist, sampled, args.tile)
+    stubs = os.path.join(build, "physical_cells.v")
+    with open(stubs, "w") as out:
+        out.write("// generated by scripts/power_tiles.py: physical cells without function\n")
+        for cell in sorted(cell for cell in netlist["cells"] if cell not in known):
+            out.write(f"module {cell}();\nendmodule\n")
+    control = os.path.join(build, "power.vlt")
+    with open(control, "w") as out:
+        out.write("// generated by scripts/power_tiles.py\n`verilator_config\n")
+        out.write(f'no_inline -module "{args.tile}"\n')
+    counter = os.path.join(here, "power_count.cpp")
+    sources = [control, *args.models, stubs, sampled, *rtl, args.bench]
+    command = ["verilator", *VERILATOR_FLAGS, "-fno-dfg", "--top-module", bench_top, "--Mdir", os.path.join(build, "obj"),
+               "-o", "simulation", *sources, counter]
+    binary = verilate(build, command, [*sources, counter], "netlist", args.threads)
+
+    # activity of every tile over the window; a second pass follows the netlist's own window, unless one was given
+    counts = os.path.join(args.output, "counts")
+    for attempt in range(1 if args.window else 2):
+        os.makedirs(counts, exist_ok=True)
+        for name in os.listdir(counts):
+            os.remove(os.path.join(counts, name))
+        window_args = [f"+power_from_ns={window[0]}", f"+power_to_ns={window[1]}", f"+power_counts={counts}"]
+        seen = run_bench(binary, [*plusargs, *window_args], os.path.join(args.output, "netlist_run.log"),
+                         "netlist", args.timeout)
+        if seen == window or args.window:
+            break
+        print(f"note the netlist run's steady window is {seen[0]} to {seen[1]} ns")
+        if attempt:
+            raise Miss(f"the netlist run's steady window moves from {window} to {seen}")
+        window = seen
+    for tile in instances:
+        activity = read_counts(os.path.join(counts, f"{tile}.counts"), netlist["nets"], words, window)
+        if tile in tiles:
+            with open(os.path.join(args.output, f"{tile}.activity"), "w") as out:
+                for net, (density, duty) in activity.items():
+                    out.write(f"{net}\t{density:.6e}\t{duty:.6f}\n")
+
+    # loads and drivers of the functional constraints
+    ports = os.path.join(args.output, "ports.sdc")
+    environment = dict(os.environ, POWER_LIBERTY=args.liberty, POWER_NETLIST=args.netlist, POWER_TOP=args.tile,
+                       POWER_SDC=args.sdc, POWER_PORTS=ports)
+    log_path = os.path.join(args.output, "ports.log")
+    with open(log_path, "w") as log:
+        status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", os.path.join(here, "power_ports.tcl")],
+                                stdout=log, stderr=subprocess.STDOUT, env=environment).returncode
+    if status != 0 or not os.path.isfile(ports):
+        raise Miss(f"the loads and drivers of {args.sdc} were not written, see {log_path}")
+
+    # power of each tile on the layout
+    tables = []
+    for tile in tiles:
+        tables += [tile, os.path.join(args.output, f"{tile}.activity"), os.path.join(args.output, tile, "instances.tsv")]
+        os.makedirs(os.path.join(args.output, tile), exist_ok=True)
+    environment = dict(os.environ, POWER_LIBERTY=args.liberty, POWER_ODB=args.odb, POWER_SPEF=args.spef,
+                       POWER_PORTS=ports, POWER_TILES=" ".join(tables), POWER_NAME=args.name,
+                       POWER_MIN_ANNOTATED_PCT=str(args.min_annotated_pct))
+    log_path = os.path.join(args.output, "power.log")
+    start = time.time()
+    with open(log_path, "w") as log:
+        status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+                                 os.path.join(here, "power_tiles.tcl")],
+                                stdout=log, stderr=subprocess.STDOUT, env=environment).returncode
+    with open(log_path) as log:
+        text = log.read()
+    misses = re.findall(r"^MISS \S+ (.*)$", text, re.M)
+    if misses:
+        raise Miss("; ".join(misses))
+    results = {}
+    for found in re.finditer(r"^TILE (\S+) (\S+) (\S+) (\S+) (\S+) (\d+) (\d+)$", text, re.M):
+        tile, internal, switching, leakage, total, annotated, pins = found.groups()
+        results[tile] = [float(internal) * 1e3, float(switching) * 1e3, float(leakage) * 1e3, float(total) * 1e3,
+                         int(annotated), int(pins)]
+    if status != 0 or sorted(results) != sorted(tiles):
+        raise Miss(f"the power session did not report every tile, see {log_path}")
+    print(f"note power of {len(tiles)} tiles in {time.time() - start:.0f} s ({log_path})")
+    return report(args, tiles, instances, results, window, plusargs)
+
+
+def report(args, tiles, instances, results, window, plusargs):
+    rows = [f"{'tile':<12}{'internal_mw':>12}{'switching_mw':>14}{'leakage_mw':>12}{'total_mw':>10}"
+            f"{'pins':>9}{'annotated':>11}"]
+    for tile in tiles:
+        internal, switching, leakage, total, annotated, pins = results[tile]
+        rows.append(f"{tile:<12}{internal:>12.3f}{switching:>14.3f}{leakage:>12.4f}{total:>10.3f}"
+                    f"{pins:>9}{100.0 * annotated / pins:>10.2f}%")
+    total = {tile: results[tile][3] for tile in tiles}
+    largest = max(tiles, key=total.get)
+    lines = []
+    if len(tiles) > 1:
+        smallest = min(tiles, key=total.get)
+        lines.append(f"largest {largest} at {total[largest]:.3f} mW, smallest {smallest} at {total[smallest]:.3f} mW")
+    first = instances[0]
+    if args.reference and first in total:
+        signed = tile_sums(os.path.join(args.reference, "instances.tsv"))[3]
+        offset = total[first] - signed
+        lines.append(f"{first} {total[first]:.3f} mW, sign-off's figure of the routed tile {signed:.3f} mW: "
+                     f"{offset:+.4f} mW ({100.0 * offset / signed:+.2f}%)")
+    if args.strip and sorted(tiles) == sorted(instances):
+        strip = tile_sums(args.strip)[3]
+        lines.append(f"strip, from sign-off's table of the top: {strip:.3f} mW")
+        lines.append(f"{len(tiles)} tiles measured plus the strip: {sum(total.values()) + strip:.2f} mW")
+        lines.append(f"sign-off's count, {len(tiles)} x {first} plus the strip: {len(tiles) * total[first] + strip:.2f} mW")
+        lines.append(f"{first} is {'' if largest == first else 'not '}the largest tile")
+    head = (f"generated by scripts/power_tiles.py ({args.name}): netlist {args.netlist}, layout {args.odb}, "
+            f"parasitics {args.spef}, loads and drivers of {args.sdc}, run {os.path.basename(args.bench)} "
+            f"{' '.join(plusargs)}, window {window[0]} to {window[1]} ns")
+    text = "\n".join([head, "", *rows, "", *lines]) + "\n"
+    print(text, end="")
+    if args.summary:
+        with open(args.summary, "w") as out:
+            out.write(text)
+    for tile in tiles:
+        print(f"figure {args.name}_{tile}_mw {total[tile]:.3f}")
+    print(f"note per-instance tables in {args.output}/TILE/instances.tsv")
+    print(f"PASS {args.name}: {len(tiles)} tiles, {sum(total.values()):.2f} mW, every tile at least "
+          f"{args.min_annotated_pct:g}% of its pins annotated")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
