@@ -20,15 +20,15 @@ mrs_tile,bench_cycles_per_coefficient,11
 mrs_tile,bench_latency_cycles,408
 mrs_tile,bench_steady_from_ns,22114.8
 mrs_tile,bench_steady_to_ns,25460.1
-mrs_tile,cell_area_um2,4426.34
+mrs_tile,cell_area_um2,4247.96
 mrs_tile,core_area_um2,6851.65
 mrs_tile,die_area_um2,7059.27
 mrs_tile,excepted_endpoints,0
 mrs_tile,exceptions,2
-mrs_tile,hold_slack_ns,0.00618
+mrs_tile,hold_slack_ns,0.005318
 mrs_tile,period_ns,0.889
-mrs_tile,power_mw,14.0856
-mrs_tile,setup_slack_ns,0.007636
+mrs_tile,power_mw,10.8852
+mrs_tile,setup_slack_ns,0.012824
 mrs_tile,synth_cells,29419
 mrs_tile,timed_endpoints,15472
-mrs_tile,wire_length_um,138991
+mrs_tile,wire_length_um,136514
