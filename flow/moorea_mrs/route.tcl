@@ -20,9 +20,10 @@ report_stage 5_grt
 # The placement's estimate can miss the routed slew of a long fan-out in the strip: in the make signoff
 # run of commit 8b04054 the input queue's read pointer reached 69 multiplexer inputs through one BUFx6f at
 # 428 ps at SS, against the cells' 320 ps, after 312 ps on the placement's estimate. Slew and load are
-# repaired again on the routed parasitics, as in the tile, with 10% of margin for detailed routing.
+# repaired again on the global-route parasitics, as in the tile. With 10% of margin a fan-out of 76 loads on
+# one BUFx6f still read 328 ps once routed, so the margin is 25%.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
