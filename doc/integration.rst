@@ -133,6 +133,13 @@ simulation without cell delays, so glitch power is left out. Every tile is count
 the other fifteen run other steps of the algorithm and were not measured on their own. The plan's estimate was
 120 mW a unit (specification, section Power), and the unit draws about twice that.
 
+Measured one by one (make power-tiles, runs/power_tiles_release_1_0.txt), the release 1.0 tiles draw 12.03 to
+17.75 mW, and u_tile_02, which runs ten of the eleven mixed-radix slots, is the largest. The sixteen tiles and
+the strip then sum to 234.08 mW. On main after release 1.0, in the make signoff run of commit 8b04054, the tile
+draws 10.89 mW by sign-off and the unit 177.0 mW. The tiles measured one by one draw 8.86 to 14.54 mW and sum,
+with the strip, to 183.0 mW (runs/power_tiles.txt). With every tile at u_tile_02's 14.54 mW, the top's VSS drop
+is 1.435% (signoff/moorea_mrs_largest_tile.toml). The figures of release 1.1 replace these once it is made.
+
 Clocks
 ------
 
@@ -174,6 +181,12 @@ port registers, not from the clock pin (*MOOREA-MRS design review*, finding R6).
 that launches into the unit or captures from it must therefore see about the same clock latency as the unit's
 port registers, and any difference comes off the budget. The hand-off constraints name the reference pin of
 every port delay.
+
+The tile's clock tree on main after release 1.0 is shallower, and in the make signoff run of commit 8b04054 the
+mean arrival of the clk_core port registers reads 605.5, 462.3 and 381.5 ps at SS, TT and FF, which is 38.9, 26.3
+and 19.2 ps earlier than the release 1.0 figures above. That is inside sign-off's window of 44.45 ps, but a chip
+that times its registers to the release 1.0 figures loses that much of the setup margin of its paths into the unit
+and of the hold margin of the unit's outputs. The figures of release 1.1 replace these once it is made.
 
 The clk_core port registers lie within 9.5 ps of their mean at SS, inside sign-off's window of 44.45 ps.
 Neighbouring tile clock pins lie within 8.4 ps of each other at SS and 7.6 ps at FF (top clock report,

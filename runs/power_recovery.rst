@@ -82,6 +82,22 @@ new placement, and the top's flow, unlike the tile's, had no slew repair after p
 Commit 0614241 adds repair_design, with 10% of slew and load margin, on the global-route parasitics of the top's
 route stage, ahead of its timing repair, as the tile's global-route stage already does.
 
+The top was then rebuilt from the clock-tree database of the 8b04054 run with that commit (route, ECO, final,
+hand-off, at 8 threads), and sign-off ran on it. The repair found five nets over their limit and buffered them:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 5 slew violations.
+   [INFO RSZ-0038] Inserted 7 buffers in 5 nets.
+   FAIL  electrical   11 of 13 items passed, 124 s
+           fail slew/func/SS: 19 pins over; worst _5849_/A1 0.3285 ns (at most 0.32), _5853_/A1 0.3282 ns (at most 0.32)
+
+The 428 ps net was cleared, and TT and FF passed, but another fan-out, 76 multiplexer inputs on one BUFx6f
+(place335, net334) across 29 um, read 328.5 ps at SS once routed. Slack, clocks, constraints, crossings, grid,
+equivalence and routing passed on that rebuild; the rest of its sign-off run was stopped to free the machine.
+Commit 731288c raises the margin of the repair to 25%, so that a net whose global-route estimate reads above
+240 ps is buffered.
+
 The tile, release 1.0 against the 8b04054 run
 ---------------------------------------------
 
@@ -149,6 +165,70 @@ or a script.
 
 The netlist that the floorplan reads is the frozen one, 4,095.0 um2 of cells after the scan swap, which is
 59.8% of the fixed core against the 60% from which the outline was set (floorplan log).
+
+The top and the stack in the 8b04054 run
+----------------------------------------
+
+Apart from the electrical check, the top's sign-off and the project's scripts on that build read as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.0 (adf041d)
+     - 8b04054
+   * - unit power by sign-off (sixteen times the tile's figure and the strip)
+     - 228.19 mW
+     - 177.0 mW
+   * - strip
+     - 2.82 mW
+     - 2.83 mW
+   * - sixteen tiles measured one by one and the strip (make power-tiles)
+     - 234.08 mW, largest u_tile_02 at 17.75 mW
+     - 183.0 mW, largest u_tile_02 at 14.54 mW
+   * - top IR drop as sign-off counts, and with every tile at u_tile_02's power
+     - 1.39%
+     - 1.07%, and 1.435% at 235.5 mW
+   * - tile IR drop at u_tile_01's activity and at u_tile_02's
+     - 0.34%
+     - 0.23% and 0.26% (14.54 mW)
+   * - top setup at SS / hold at FF
+     - +22.8 / +2.7 ps
+     - +24.4 / +2.6 ps
+   * - flat timing, every path: setup at SS / hold at FF
+     - +7.6 / +2.7 ps
+     - +2.2 / +2.6 ps
+   * - flat timing, channels: setup at SS / hold at FF
+     - +85.3 / +32.0 ps
+     - +75.5 / +38.4 ps
+   * - skew across the stack (stack_skew)
+     - 54.8 ps
+     - 91.0 ps
+   * - neighbouring tile clock pins at SS / FF (top clock report)
+     - 8.4 / 7.6 ps
+     - 8.4 / 7.6 ps
+   * - mean latency of the unit's port registers at SS, TT, FF
+     - 644.4, 488.6, 400.7 ps
+     - 605.5, 462.3, 381.5 ps
+   * - the unit's port registers from their mean
+     - 9.5 ps
+     - 11.6 ps
+   * - clock-pin slew at TT
+     - 38.0 ps
+     - 33.8 ps
+   * - top wire length
+     - 80,121 um
+     - 83,349 um
+
+The largest-tile figures come from signoff/moorea_mrs_largest_tile.toml and signoff/mrs_tile_largest_tile.toml,
+run with --only power,ir on the 8b04054 build. The stack skew rose by 36 ps because the tile's registers now
+spread over 70 ps of latency at SS (215.5 to 285.5 ps) instead of 38 ps: the gated branches are no longer
+padded with dummy loads, and the constant store's shallow tree comes earliest. The unit's port registers moved
+38.9 ps earlier at SS, inside sign-off's 44.45 ps window. Every own script passed on that build.
+
+The top's routing ECO list was empty, so its routed database went through the final stage unchanged, and
+sign-off's routing and DRC checks found nothing on it. That confirms the empty list on this build.
 
 Not yet done
 ------------

@@ -172,6 +172,33 @@ picoseconds.
      - 0 (242,843 stock markers)
      - 1,239 (top cells)
      - adf041d, runs/release_1_0.rst
+   * - mrs_tile, clock-tree trials for power (20 runs)
+     - clock tree
+     - 0.0 to +4.0
+     - 0
+     - −12.6 to +8.0
+     -
+     -
+     -
+     - 1a74607, runs/clock_tree_trials.rst
+   * - mrs_tile, make signoff from a clean clone, new tree and RVT flops
+     - GDS, SIGNOFF PASS, 10.89 mW
+     - +12.8
+     - 0
+     - +5.3
+     - 0
+     - 0 (11,371 stock markers)
+     - 4,248 (62%)
+     - 8b04054, runs/power_recovery.rst
+   * - moorea_mrs, make signoff from a clean clone, on that tile
+     - GDS, SIGNOFF FAIL on slew (69 pins, 428 ps)
+     - +24.4
+     - 0
+     - +2.6
+     - 0
+     - 0 (242,921 stock markers)
+     - 1,240 (top cells)
+     - 8b04054, runs/power_recovery.rst
    * - mrs_tile, make signoff from a clean clone, release 1.0
      - GDS, SIGNOFF PASS, and PASS with --release
      - +7.6
