@@ -63,9 +63,18 @@ SIGNOFF_RECORD=1 make signoff, started at 00:33.
    PASS tile_build (4360 s)
    PASS tile_signoff (2276 s)
    PASS top_build (2673 s)
-   SIGNOFF PASS mrs_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   FAIL top_signoff (2370 s)
+   PASS tile_bench (28 s)
+   PASS own_checks (2700 s)
+   PASS handoff_readback (264 s)
+   PASS handoff_selftest (48 s)
+   verdict: SIGNOFF PASS mrs_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   verdict: SIGNOFF FAIL moorea_mrs (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   own-checks: 26 passed, 0 failed
+   7 passed, 1 failed
 
-The tile's floorplan, placement and clock-tree databases were byte for byte those of the trials. The top's
+The tile's floorplan, placement and clock-tree databases were byte for byte those of the trials.
+runs/mrs_tile_layout_8b04054.png is the routed tile of that run (flops blue, clock cells red). The top's
 sign-off failed its electrical check:
 
 .. code-block:: text
