@@ -239,9 +239,26 @@ padded with dummy loads, and the constant store's shallow tree comes earliest. T
 The top's routing ECO list was empty, so its routed database went through the final stage unchanged, and
 sign-off's routing and DRC checks found nothing on it. That confirms the empty list on this build.
 
+The strip's tree
+----------------
+
+The strip's tree was looked at in the same way, on the top's placed database of release 1.0 with the release 1.0
+tile views, by running the top's clock stage with the tile's tree settings for the strip (BUFx6f roots and leaves
+over clusters of 30 within 25 um, BUFx4f and BUFx6f above, no dummy loads) and estimating its power as for the
+tile trials. The strip's tree and trunk went from 282 cells and 1.40 mW to 187 cells and 1.10 mW, and the strip
+from 2.87 to 2.57 mW, with the clk_core port registers within 12.4 ps of their mean. But one clock pin of the
+input queue reached 84.2 ps at SS, which the top's clock stage, unlike the tile's, has no slew pass to repair.
+The 0.3 mW are 0.2% of the unit, so the strip keeps its tree in this work; a slew pass would have to come first.
+
 Not yet done
 ------------
 
-Release 1.1 needs one make signoff from a clean clone of the commit that holds the top's fix, with both levels
-passing, then --release on each level and two more DRC draws at the top. Until that run the top's figures, the
-per-tile figures of the new tile and the top's IR drop with the largest tile are not measured on one build.
+Release 1.1 needs one make signoff from a clean clone of main, with both levels passing, then --release on each
+level and two more DRC draws at the top. The top's 25% repair margin (commit 731288c) had not been through a
+sign-off run when this record was written, and its miss stands in signoff/pending. The tile's flow inputs are
+those of 8b04054 apart from comments, so its figures above are expected to repeat.
+
+These are left for later releases: the strip's slew pass and tree (above), the clock rules' M1 and M2 spacing
+(runs/clock_ndr.rst), and the top's clock stage without optimize_mirroring, which does not repeat from run to run
+(README, section Repeatability). The stack skew of 91.0 ps leaves 9 ps to its 100 ps limit, and flat timing's
+worst setup inside a tile is +2.2 ps. Both are met, but with less margin than in release 1.0.

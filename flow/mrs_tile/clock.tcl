@@ -60,9 +60,9 @@ detailed_placement
 # The platform estimates clock wires at 51 ohm/um, but the tree runs on M4 and M5 (20 and 19 ohm/um).
 set_wire_rc -clock -layers {M4 M5}
 
-# Leaf clusters of up to 30 registers within 25 um, each driven by a BUFx6f, which holds such a
-# cluster (about 14 fF of clock pins and 10 fF of wire) to 45 ps at SS; the levels above are BUFx4f
-# and BUFx6f. Only the port buffer is a BUFx12f. The tree builder's dummy loads, which balanced
+# Leaf clusters of up to 30 registers within 25 um, each driven by a BUFx6f, which holds 20 fF to 45 ps
+# at SS: 14 fF of clock pins and about 35 um of wire. The slew pass below takes the few larger clusters
+# to a BUFx12f. The levels above are BUFx4f and BUFx6f. Only the port buffer is a BUFx12f. The tree builder's dummy loads, which balanced
 # branches by adding capacitance, are left out: the port registers are balanced below instead.
 clock_tree_synthesis -root_buf BUFx6f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
