@@ -105,7 +105,22 @@ The 428 ps net was cleared, and TT and FF passed, but another fan-out, 76 multip
 (place335, net334) across 29 um, read 328.5 ps at SS once routed. Slack, clocks, constraints, crossings, grid,
 equivalence and routing passed on that rebuild; the rest of its sign-off run was stopped to free the machine.
 Commit 731288c raises the margin of the repair to 25%, so that a net whose global-route estimate reads above
-240 ps is buffered.
+240 ps is buffered. Rebuilt once more from the same clock-tree database with that commit, the repair buffered
+more nets, and the top passed sign-off's electrical and slack checks:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 23 slew violations.
+   [INFO RSZ-0038] Inserted 27 buffers in 15 nets.
+   PASS  slack        30 of 30 items passed, 42 s
+   PASS  electrical   13 of 13 items passed, 42 s
+   figures: period_ns=0.889 setup_slack_ns=0.023487 hold_slack_ns=0.002206
+
+A second partial run on that rebuild (signoff run --only with placement, structure, equiv, parasitics,
+electrical, slack, corners, crossings, grid, clocks, constrained, exceptions, sdc, routing and lvs) passed all
+fifteen checks. Power, IR drop, DRC, the benches, gate-level simulation, mutants and the record were not run on
+it; the tile, the RTL and the grid are those of the 8b04054 run, whose top passed them. The rebuild kept the
+8b04054 clock-tree database, so the top's clock stage, which does not repeat from run to run, was not run again.
 
 The tile, release 1.0 against the 8b04054 run
 ---------------------------------------------
@@ -254,8 +269,8 @@ Not yet done
 ------------
 
 Release 1.1 needs one make signoff from a clean clone of main, with both levels passing, then --release on each
-level and two more DRC draws at the top. The top's 25% repair margin (commit 731288c) had not been through a
-sign-off run when this record was written, and its miss stands in signoff/pending. The tile's flow inputs are
+level and two more DRC draws at the top. The top of commit 731288c passed the sign-off checks listed above on
+a rebuild from the 8b04054 clock-tree database, not in a run of its own from a clean clone. The tile's flow inputs are
 those of 8b04054 apart from comments, so its figures above are expected to repeat.
 
 These are left for later releases: the strip's slew pass and tree (above), the clock rules' M1 and M2 spacing
