@@ -912,8 +912,10 @@ Power
 The plan estimated 7 mW a tile and 10 mW for the strip at TT, about 120 mW in total or 1.2 W/mm2 over the die.
 The sustained workload run of the testbench gives the activity for the sign-off figure, taken over its steady
 traffic from the first result to the last accepted coefficient, so that the reset and the configuration load
-before it do not dilute the figure. Over that window a tile draws about 14 mW and the unit about 228 mW at TT,
-1.7 W/mm2 over the die, about twice the plan. Averaged over the whole run, with the load included, the same
+before it do not dilute the figure. Over that window a tile of release 1.0 draws about 14 mW and the unit about
+228 mW at TT, 1.7 W/mm2 over the die, about twice the plan. With the tile clock tree above, the make signoff run
+of commit 8b04054 gives 10.9 mW a tile and 177 mW a unit. Tiles differ with their role: measured one by one, they
+draw 8.9 to 14.5 mW, and tile 2, which runs ten of the eleven mixed-radix slots, is the largest (runs/power_tiles.txt). Averaged over the whole run, with the load included, the same
 design reads 54 mW.
 
 Implementation targets
