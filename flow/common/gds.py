@@ -44,5 +44,8 @@ for cell in output.each_cell():
 if errors:
     sys.exit(1)
 
-output.write(gds_file)
+# no time stamps, so that the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(gds_file, save_options)
 print(f"wrote {gds_file}: {output.cells()} cells")

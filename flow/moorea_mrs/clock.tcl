@@ -406,7 +406,8 @@ puts "delay cells after the input buffers: $padded"
 repair_timing -hold -hold_margin 4
 set_dont_use [get_lib_cells */$delay_cell]
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring here. After the tree and the repairs it mirrored 2015 or 2016 cells of the
+# same placement from one run to the next, in this session or in a fresh one, so the stage did not repeat.
 file delete $reports/check_placement_cts.rpt
 check_placement -verbose -report_file_name $reports/check_placement_cts.rpt
 global_connect

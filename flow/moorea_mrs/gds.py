@@ -51,5 +51,8 @@ result.create_cell(top.name).copy_tree(top)
 empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
 if empty:
     sys.exit(f"cells without layout: {' '.join(sorted(empty))}")
-result.write(gds_file)
+# no time stamps, so that the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 print(f"wrote {gds_file}, tiles {'from ' + tile_gds if tile_has_gds else 'as abstracts'}")
