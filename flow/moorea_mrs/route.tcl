@@ -29,8 +29,14 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 
 # repair on the routed parasitics, in the strip only
+# The input ports' budgets count from the mean clock arrival of the registers that the session sees. In flat
+# timing of the stack that mean takes in the tiles' registers, which lie about 23 ps later than the strip's,
+# so a path from an input port has about 23 ps less there than here: in the top of commit 731288c, in_valid to
+# in_ready read +23.5 ps at sign-off and +0.4 ps in flat timing at SS. Setup is therefore repaired to 30 ps of
+# margin; on the global-route parasitics of that top only six strip endpoints (in_ready, the input queue's
+# count[0] and its four entry clock gates' enables) had less than 30 ps.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 4
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
