@@ -298,7 +298,8 @@ POWER_MIN_ANNOTATED_PCT ?= 95
 scripts_power = python3 scripts/power_tiles.py --models $(or $(1),$(SCRIPTS_MODELS)) --bench-models $(TB_MODELS) \
   --design designs/moorea_mrs.json --bench $(TB_FILES) --plusargs '$(POWER_PLUSARGS)' --period-ns $(TB_PERIOD_NS) \
   --sdc constraints/mrs_tile_func.sdc --liberty "$(call scripts_liberty,TT)" --reference $(SCRIPTS_TILE_SIGNOFF)/power \
-  --min-annotated-pct $(POWER_MIN_ANNOTATED_PCT) --build $(POWER_BUILD) --threads $(POWER_THREADS)
+  --min-annotated-pct $(POWER_MIN_ANNOTATED_PCT) --build $(POWER_BUILD) --threads $(POWER_THREADS) \
+  $(if $(POWER_RUN),--run '$(POWER_RUN)')
 
 .PHONY: power-tiles power-cts selftest-power-tiles
 
