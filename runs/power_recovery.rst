@@ -74,7 +74,7 @@ SIGNOFF_RECORD=1 make signoff, started at 00:33.
    7 passed, 1 failed
 
 The tile's floorplan, placement and clock-tree databases were byte for byte those of the trials.
-runs/mrs_tile_layout_8b04054.png is the routed tile of that run (flops blue, clock cells red). The top's
+runs/mrs_tile_layout.png, drawn in the release 1.1 run, is the routed tile of that run too (flops blue, clock cells red). The top's
 sign-off failed its electrical check:
 
 .. code-block:: text
@@ -265,15 +265,17 @@ from 2.87 to 2.57 mW, with the clk_core port registers within 12.4 ps of their m
 input queue reached 84.2 ps at SS, which the top's clock stage, unlike the tile's, has no slew pass to repair.
 The 0.3 mW are 0.2% of the unit, so the strip keeps its tree in this work; a slew pass would have to come first.
 
-Not yet done
-------------
+After the 8b04054 run
+--------------------
 
-Release 1.1 needs one make signoff from a clean clone of main, with both levels passing, then --release on each
-level and two more DRC draws at the top. The top of commit 731288c passed the sign-off checks listed above on
-a rebuild from the 8b04054 clock-tree database, not in a run of its own from a clean clone. The tile's flow inputs are
-those of 8b04054 apart from comments, so its figures above are expected to repeat.
+The worst setup of flat timing in the 8b04054 run, +2.2 ps at SS, was a strip path from an input port (in_valid
+to in_ready), not a path inside a tile. In the top of commit 731288c, rebuilt as above, flat timing read +0.4 ps
+on that path against +23.5 ps at the top's sign-off: the input ports' budgets count from the mean clock arrival
+of the registers that the session sees, and in flat timing that mean takes in the tiles' registers, which lie
+about 23 ps later than the strip's. Commit 06620b1 repairs the top's setup to 30 ps of margin on its global-route
+parasitics, which touched three endpoints there, and commit deea336 leaves out the top's last optimize_mirroring
+so that its clock stage repeats. Release 1.1 is the make signoff run of a clean clone of 06620b1
+(runs/release_1_1.rst): flat timing's worst setup there is +12.8 ps, inside a tile, and the strip path has more.
 
-These are left for later releases: the strip's slew pass and tree (above), the clock rules' M1 and M2 spacing
-(runs/clock_ndr.rst), and the top's clock stage without optimize_mirroring, which does not repeat from run to run
-(README, section Repeatability). The stack skew of 91.0 ps leaves 9 ps to its 100 ps limit, and flat timing's
-worst setup inside a tile is +2.2 ps. Both are met, but with less margin than in release 1.0.
+The strip's slew pass and tree (above) and the clock rules' M1 and M2 spacing (runs/clock_ndr.rst) are left for
+later releases.
