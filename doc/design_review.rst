@@ -113,8 +113,8 @@ the plan and the release 1.0 documents. Each fix below is part of the job.
      - serious
      - The neighbouring tile clock pins stay within 30 ps of each other at SS and at FF.
      - the top's clock report at SS and FF, and flat timing at FF in func and shift
-     - passes in the make signoff run of commit 8b04054: neighbouring tile clock pins within 8.4 ps at SS
-       and 7.6 ps at FF, channel hold +38.4 ps at FF in flat timing
+     - passes in release 1.1 (the make signoff run of commit 06620b1): neighbouring tile clock pins within
+       10.2 ps at SS and 9.9 ps at FF, channel hold +37.7 ps at FF in flat timing in func
    * - P2
      - Gating the multiply-add in idle slots lowers only tiles 2 to 16, which sign-off does not count, and can
        change what a tile returns for an unused slot. An enable taken from the unreset constants is unknown in
@@ -123,8 +123,9 @@ the plan and the release 1.0 documents. Each fix below is part of the job.
      - What a tile computes stays as specified, gate enables are known in reset and scan, and an idea that lowers
        only tiles 2 to 16 is reported per tile and is no attempt at the tile's target.
      - the locked testbench, the four-state run and the per-tile power figures
-     - passes: the RTL and every gate enable are release 1.0's, the locked testbench and the four-state run
-       pass, and runs/power_tiles.txt names each tile's power
+     - passes in release 1.1: the RTL and every gate enable are release 1.0's, the locked testbench and the
+       four-state run pass, no idea that lowers only tiles 2 to 16 was tried, and runs/power_tiles.txt names
+       each tile's power
    * - P3
      - Taking the routing ECO's net list from sign-off's results, which see the layout after the ECO, empties the
        list once the ECO has cleared its spot, and the next clean run leaves the spot unrepaired.
@@ -132,15 +133,16 @@ the plan and the release 1.0 documents. Each fix below is part of the job.
      - The list comes from the same build's routed database before the ECO, checked by sign-off's routing and
        DRC, and names that run. The release run's sign-off confirms it.
      - sign-off routing and DRC of the release 1.1 run
-     - the list is empty; in the 8b04054 run, routed without an ECO, sign-off's routing and DRC checks found
-       nothing. Open until the release run
+     - passes in release 1.1: the list is empty, the ECO stage left the routed database unchanged, and
+       sign-off's routing and DRC checks of that run (and two more DRC draws) found nothing; the list's comment
+       names the run (runs/release_1_1.rst, section The routing ECO list)
    * - P4
      - Sign-off reads clock slew at TT. A tree sized to 60 ps at TT runs near 90 ps at SS.
      - serious
      - The clock stage keeps its own bound of 45 ps at SS.
      - the tile's clock-stage slew report at SS and sign-off's clocks check
-     - passes: 45.0 ps worst at SS at the tile's clock stage, none over 45 ps; 42.4 ps at TT in the tile's
-       sign-off
+     - passes in release 1.1: 45.0 ps worst at SS at the tile's clock stage, none over 45 ps; 42.4 ps at TT
+       in the tile's sign-off
    * - P5
      - A shallower tile tree moves the mean latency of the unit's port registers (644.4 ps at SS in release 1.0),
        from which the 355 and 400 ps port budgets count, and a chip built to the release 1.0 hand-off loses the
@@ -149,8 +151,9 @@ the plan and the release 1.0 documents. Each fix below is part of the job.
      - The mean stays within sign-off's port window of release 1.0's, or the change is listed as a change of the
        interface in the release table and the integration manual.
      - the release 1.1 record of the port-register latency at SS, TT and FF
-     - within the window: 605.5 ps at SS in the 8b04054 run, 38.9 ps earlier than release 1.0 against a
-       44.45 ps window. The integration manual lists it
+     - within the window in release 1.1: 604.6, 461.2 and 380.4 ps at SS, TT and FF, 39.8, 27.4 and 20.3 ps
+       earlier than release 1.0 against a 44.45 ps window. The release table and the integration manual list
+       it
 
 The reviewer also judged the power targets plausible but not derived. Reaching 11.0 mW needs about 3.1 mW from the
 4.84 mW tree and the 1.00 mW of repair buffers, and about 1 mW of the tree is the load of the clock pins of the

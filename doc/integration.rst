@@ -6,11 +6,13 @@ mrs_tile in one column above a south strip of top logic. It runs on clk_core at 
 100 C) and is configured through an APB4 slave on pclk. The chip places eight units. The function, the ports
 and the registers are specified in *MOOREA-MRS specification* and *MOOREA-MRS interface*.
 
-The figures below come from the make signoff run of commit adf041d, release 1.0, which built both levels from a
+The figures below come from the make signoff run of commit 06620b1, release 1.1, which built both levels from a
 clean checkout with the RTL frozen at commit 25e5b78. Unless a table names another source, a figure is read from
 that run's sign-off reports, build/signoff/mrs_tile/report.json and build/signoff/moorea_mrs/report.json under its
 build folder, and the project's own checks of the same run are logged under build/scripts/logs there. In that run
-both levels give SIGNOFF PASS, and again with --release, and all 26 own checks pass (*Release 1.0*).
+both levels give SIGNOFF PASS, and again with --release, and all 26 own checks pass (*Release 1.1*). Release 1.1
+has the ports, pins, outline, grid and function of release 1.0 (commit adf041d); its power and its clock latency
+differ (sections Power and Clocks).
 
 Outline
 -------
@@ -101,44 +103,46 @@ The chip's bumps must feed each rail at least at these places, or the drops belo
 
 The static IR-drop limit of 2% per rail, 14 mV of the 0.70 V TT supply, is shared out as 0.5% inside a tile and
 1.5% at the top, because the drops add (specification, section IR drop). Sign-off takes the drop at TT, at the
-power of the workload's steady traffic given below.
+power of the workload's steady traffic given below. The figures are those of release 1.1 (commit 06620b1, the
+make signoff run of a clean clone, runs/release_1_1.rst).
 
 ==============================  =======  ======================  ======================
 Level, fed at                   Limit    VDD                     VSS
 ==============================  =======  ======================  ======================
-mrs_tile, its M5 pins           0.5%     0.326% (2.28 mV)        0.340% (2.38 mV)
-moorea_mrs, the bump points     1.5%     0.950% (6.65 mV)        1.390% (9.73 mV)
-sum                             2%       1.28% (8.93 mV)         1.73% (12.11 mV)
+mrs_tile, its M5 pins           0.5%     0.228% (1.59 mV)        0.228% (1.60 mV)
+moorea_mrs, the bump points     1.5%     0.735% (5.14 mV)        1.074% (7.52 mV)
+sum                             2%       0.96% (6.73 mV)         1.30% (9.12 mV)
 ==============================  =======  ======================  ======================
 
 The worst top-level drops lie in u_tile_11 for VDD, at (73.152, 603.322) um, and in u_tile_16 for VSS, at
-(72.96, 878.708) um, north of the last VSS bump row, where the top's VSS drop is within 0.11% of its limit. The
-worst sum, 12.11 mV on VSS, is 1.92% of the 0.63 V SS supply. In the top's run every tile draws the 14.09 mW of
-its own run.
+(72.96, 878.708) um, north of the last VSS bump row. In the top's run every tile draws the 10.89 mW of its own
+run, u_tile_01's. With every tile at the 14.54 mW of the largest tile, u_tile_02, the top's drops are 0.981% on
+VDD and 1.435% on VSS, 10.0 mV (signoff/moorea_mrs_largest_tile.toml), and the tile's own drop at u_tile_02's
+activity is 0.261% on VDD and 0.247% on VSS (signoff/mrs_tile_largest_tile.toml). The worst sum is then
+1.68% on VSS, 11.8 mV, which is 1.87% of the 0.63 V SS supply.
 
 =============  ==========  ========================================================================================
 Part           Power, TT   Source
 =============  ==========  ========================================================================================
-strip          2.82 mW     cells outside the tiles in build/signoff/moorea_mrs/power/instances.tsv
-sixteen tiles  225.37 mW   16 × 14.086 mW, the tile run's figure for u_tile_01
-one unit       228.19 mW   top sign-off power on test=workload, 1.69 W/mm2 over the die
-eight units    1.83 W      8 × 228.19 mW, over 1.08 mm2
+strip          2.85 mW     cells outside the tiles in build/signoff/moorea_mrs/power/instances.tsv
+sixteen tiles  174.16 mW   16 × 10.885 mW, the tile run's figure for u_tile_01
+one unit       177.01 mW   top sign-off power on test=workload, 1.31 W/mm2 over the die
+measured       183.05 mW   the sixteen tiles one by one at their own activity and the strip (make power-tiles)
+eight units    1.42 W      8 × 177.01 mW, over 1.08 mm2; 1.46 W at the measured 183.05 mW
 =============  ==========  ========================================================================================
 
 These figures average the steady traffic of the workload run, from its first result to its last accepted
 coefficient (22,114.8 to 25,460.1 ns), and leave out the power-on reset and the configuration load before it. Over
 that window in_valid is high throughout and in_ready and out_valid are each high in 9.1% of the cycles, one
 coefficient every 11 cycles, so the table gives the power at the sustained rate. The activity comes from a
-simulation without cell delays, so glitch power is left out. Every tile is counted at u_tile_01's figure, although
-the other fifteen run other steps of the algorithm and were not measured on their own. The plan's estimate was
-120 mW a unit (specification, section Power), and the unit draws about twice that.
+simulation without cell delays, so glitch power is left out.
 
-Measured one by one (make power-tiles, runs/power_tiles_release_1_0.txt), the release 1.0 tiles draw 12.03 to
-17.75 mW, and u_tile_02, which runs ten of the eleven mixed-radix slots, is the largest. The sixteen tiles and
-the strip then sum to 234.08 mW. On main after release 1.0, in the make signoff run of commit 8b04054, the tile
-draws 10.89 mW by sign-off and the unit 177.0 mW. The tiles measured one by one draw 8.86 to 14.54 mW and sum,
-with the strip, to 183.0 mW (runs/power_tiles.txt). With every tile at u_tile_02's 14.54 mW, the top's VSS drop
-is 1.435% (signoff/moorea_mrs_largest_tile.toml). The figures of release 1.1 replace these once it is made.
+Sign-off counts every tile at u_tile_01's figure, but the tiles run different steps of the algorithm. Measured
+one by one on the same netlist and parasitics (runs/power_tiles.txt), they draw 8.86 mW (u_tile_11) to 14.54 mW
+(u_tile_02, which runs ten of the eleven mixed-radix slots), and a chip's power budget should take the measured
+183.05 mW a unit. Release 1.0 drew 228.19 mW by sign-off and 234.08 mW measured, with tiles of 12.03 to
+17.75 mW (runs/power_tiles_release_1_0.txt). The plan's estimate was 120 mW a unit (specification, section
+Power).
 
 Clocks
 ------
@@ -152,46 +156,52 @@ pclk      west, M4, y = 23.436 um   5 ns    10 ns   150 ps and 8 ps
 
 Inside the unit clk_core drives a balanced trunk of BUFx12f buffers up the column, whose leaf buffers stand in
 the channel openings, and each tile's own tree starts at its clock pin in the middle of its south edge. The
-strip's tree hangs below the trunk's tap beside tile 1 through one delay buffer, balanced to the mean latency of
+strip's tree hangs below the trunk's tap beside tile 1 through a chain of delay buffers, balanced to the mean latency of
 tile 1's registers.
 
-The insertion delay below is nominal, in ps. Strip, tile and pclk registers are given as minimum, mean and
-maximum, and the spread is taken over all 62,871 clk_core registers.
+The insertion delay below is nominal, in ps, for release 1.1 (make clock-latency on the files that the sign-off
+runs of the make signoff run of commit 06620b1 judged, runs/clock_latency.txt). Strip, tile and pclk registers
+are given as minimum, mean and maximum, and the spread is taken over all 62,871 clk_core registers.
 
-======  ==============  =====================  =====================  ======  ==================  ==========
-Corner  Tile clock      Strip registers        Tile registers         Spread  pclk registers      Port
-        roots                                                                                     driver
-======  ==============  =====================  =====================  ======  ==================  ==========
-SS      402.3 to 411.9  648.5, 657.8, 667.0    652.6, 672.3, 700.7    52.2    74.4, 78.6, 80.6    31.1, 16.9
-TT      311.1 to 320.2  489.5, 498.0, 506.3    499.1, 515.5, 538.4    48.9    53.5, 57.7, 59.6    22.6, 12.3
-FF      259.3 to 268.0  399.4, 407.6, 416.4    412.0, 426.5, 448.6    49.2    42.0, 46.3, 48.4    17.8, 9.6
-======  ==============  =====================  =====================  ======  ==================  ==========
+======  ==============  =====================  =====================  ======  ==================
+Corner  Tile clock      Strip registers        Tile registers         Spread  pclk registers
+        roots
+======  ==============  =====================  =====================  ======  ==================
+SS      390.7 to 401.0  590.5, 604.0, 613.4    597.0, 625.3, 677.3    86.8    68.3, 72.3, 74.8
+TT      301.9 to 311.7  448.2, 460.7, 470.2    454.6, 474.9, 513.2    65.0    49.6, 53.7, 56.1
+FF      251.6 to 261.0  368.0, 380.1, 391.0    373.9, 389.8, 420.3    52.3    39.1, 43.4, 45.9
+======  ==============  =====================  =====================  ======  ==================
 
 The table was read with OpenSTA, one corner a session, from the final netlists and extracted parasitics of the two
-sign-off runs of make signoff (build/signoff/NAME/layout/final.v and parasitics/CORNER.spef), with the sixteen
-tiles linked to the tile's netlist and its parasitics read once for each instance, the func constraints and
-propagated clocks. The 5% derates were set to 1. A figure counts from the clock edge at the input of the
-BUFx2_ASAP7_75t_L that the constraints put in front of every input, and the last column gives that driver's share
-for clk_core and pclk. A tile clock root is the input of the tile's clock_root buffer. With the late derate the SS
-spread is 54.8 ps, from 680.9 to 735.7 ps, which is the stack skew script's figure against its 100 ps limit.
+sign-off runs (build/signoff/NAME/layout/final.v and parasitics/CORNER.spef), with the sixteen tiles linked to the
+tile's netlist and its parasitics read once for each instance, the func constraints, propagated clocks and the 5%
+derates set to 1 (scripts/clock_latency.tcl). A register's figure is the midpoint of its early and late arrival
+at its active edge, as sign-off measures it, and counts from the clock edge at the input of the BUFx2_ASAP7_75t_L
+that the constraints put in front of every input. A tile clock root is the input of the tile's clock_root buffer.
+With the late derate the SS spread is 91.5 ps, from 634.0 to 725.5 ps, which is the stack skew script's figure
+against its 100 ps limit. The tiles' registers spread more than in release 1.0 because the tile's new tree leaves
+its gated branches unpadded (specification, section Tile clock tree). On the release 1.0 build the same script
+reads 643.7 ps for the strip's mean at SS and a spread of 52.4 ps; the table that this manual gave for release
+1.0 came from an earlier session of its own and read 6 to 14 ps later.
 
 The port budgets (355 ps in and 400 ps out on clk_core, 2.5 ns on APB) count from the mean clock arrival of the
 port registers, not from the clock pin (*MOOREA-MRS design review*, finding R6). Sign-off records that mean as
-644.4, 488.6 and 400.7 ps for clk_core and 75.4, 55.7 and 44.9 ps for pclk at SS, TT and FF. A chip register
-that launches into the unit or captures from it must therefore see about the same clock latency as the unit's
-port registers, and any difference comes off the budget. The hand-off constraints name the reference pin of
-every port delay.
+604.6, 461.2 and 380.4 ps for clk_core and 72.5, 53.8 and 43.5 ps for pclk at SS, TT and FF in release 1.1. A chip
+register that launches into the unit or captures from it must therefore see about the same clock latency as the
+unit's port registers, and any difference comes off the budget. The hand-off constraints name the reference pin
+of every port delay.
 
-The tile's clock tree on main after release 1.0 is shallower, and in the make signoff run of commit 8b04054 the
-mean arrival of the clk_core port registers reads 605.5, 462.3 and 381.5 ps at SS, TT and FF, which is 38.9, 26.3
-and 19.2 ps earlier than the release 1.0 figures above. That is inside sign-off's window of 44.45 ps, but a chip
-that times its registers to the release 1.0 figures loses that much of the setup margin of its paths into the unit
-and of the hold margin of the unit's outputs. The figures of release 1.1 replace these once it is made.
+This is a change of the interface against release 1.0, whose figures were 644.4, 488.6 and 400.7 ps for clk_core
+and 75.4, 55.7 and 44.9 ps for pclk: the clk_core port registers are now clocked 39.8, 27.4 and 20.3 ps earlier.
+That is inside sign-off's window of 44.45 ps, but a chip that times its registers to the release 1.0 figures
+loses that much of the setup margin of its paths into the unit and of the hold margin of the unit's outputs, and
+should be timed again against the release 1.1 hand-off.
 
-The clk_core port registers lie within 9.5 ps of their mean at SS, inside sign-off's window of 44.45 ps.
-Neighbouring tile clock pins lie within 8.4 ps of each other at SS and 7.6 ps at FF (top clock report,
-build/moorea_mrs/reports/clock_final.txt), against the 50 ps of neighbour offset that the tile port budgets
-allow. The worst clock-pin slew at TT is 38.0 ps at the top and 37.5 ps in the tile, against 60 ps.
+The clk_core port registers lie within 13.5 ps of their mean at SS, inside sign-off's window of 44.45 ps.
+Neighbouring tile clock pins lie within 10.2 ps of each other at SS and 9.9 ps at FF (top clock report,
+build/moorea_mrs/reports/clock_final.txt), against the 30 ps bound between neighbours, inside the 50 ps of neighbour offset that the tile port
+budgets allow.
+The worst clock-pin slew at TT is 34.5 ps at the top and 42.4 ps in the tile, against 60 ps.
 
 pclk is asynchronous to clk_core. Every crossing passes a two-stage synchronizer, and the constraints bound each
 crossing path by one clk_core period (set_max_delay -ignore_clock_latency 889 ps) with no hold check. The chip
@@ -363,18 +373,19 @@ run, are estimates, or rest on a weaker check than a reader might assume.
 ====================  ============================================================================================
 Item                  Status and reason
 ====================  ============================================================================================
-routing ECO           The top's flow routes the nets named in flow/moorea_mrs/eco_nets.txt again after routing
-                      (one net, _0317_, which the router had left 24 nm short of a VSS via's M4 landing). The list
-                      was read from a sign-off run, and a layout that changes upstream needs it read again.
+routing ECO           The top's flow routes the nets named in flow/moorea_mrs/eco_nets.txt again after routing.
+                      The list is empty in release 1.1: sign-off's routing and DRC checks of that run, routed
+                      without an ECO, found nothing. A layout that changes upstream needs it read again.
 clock spacing         Sign-off holds nets with a non-default rule to the LEF's spacing. The router, reading the
-                      routed top back, counts 70 places on M1 and M2 where a clock net is closer than its
-                      double-spacing rule; they meet the LEF's spacing (*Release 1.0*).
+                      routed top back, counts 64 places on M1 and M2, at clock buffer and gate pins, where a
+                      clock net is closer than its double-spacing rule; they meet the LEF's spacing
+                      (*Release 1.1*).
 power                 over the workload's steady traffic at TT only, without glitches, with every tile at
                       u_tile_01's figure (section Power).
 IR drop               static only, at TT. Current density and dynamic drop are not judged.
 DRC                   sampled, the top deck on 273 of the die's 1,365 windows and the tile's on 36 of 75. Markers
-                      in the rules that stock blocks also break are not judged (242,843 at the top, 11,663 in the
-                      tile). A second draw at the top (--seed 2) passed too.
+                      in the rules that stock blocks also break are not judged (242,872 at the top, 11,371 in the
+                      tile). Two more draws at the top (--seed 2 and 3) passed too.
 LVS                   ASAP7 has no LVS deck. The GDS metal and vias were traced to the cells' pins, no device was
                       extracted, and the top traced the tiles only to their pins.
 equivalence           RTL and netlist compared with scan_en at 0 and without the scan outputs, which the scan shift

@@ -732,8 +732,9 @@ each side. In height it holds the south strip (28.08 um), sixteen tiles at a pit
 channels, and a north margin of 4.05 um (the top's floorplan report). The outline is part of the specification's
 limits as die-area goals of 7,060 um2 for the tile and 134,965 um2 for the die.
 
-At the make signoff run of commit adf041d from a clean checkout, release 1.0, both levels are signed off, and
-pass the release bars too (README, section Release 1.0).
+At the make signoff runs from a clean checkout of commit adf041d (release 1.0) and of commit 06620b1 (release
+1.1), both levels are signed off, and pass the release bars too (README, section Status). The outline did not
+change between them.
 
 The tiles stand in one column above the south strip. In the strip the queue and serializer sit above the input
 pins, the collector above the output pins, and the APB slave and the synchronizers at the west. Inside a tile the
@@ -913,8 +914,8 @@ The plan estimated 7 mW a tile and 10 mW for the strip at TT, about 120 mW in to
 The sustained workload run of the testbench gives the activity for the sign-off figure, taken over its steady
 traffic from the first result to the last accepted coefficient, so that the reset and the configuration load
 before it do not dilute the figure. Over that window a tile of release 1.0 draws about 14 mW and the unit about
-228 mW at TT, 1.7 W/mm2 over the die, about twice the plan. With the tile clock tree above, the make signoff run
-of commit 8b04054 gives 10.9 mW a tile and 177 mW a unit. Tiles differ with their role: measured one by one, they
+228 mW at TT, 1.7 W/mm2 over the die, about twice the plan. With the tile clock tree above, release 1.1 (the make
+signoff run of commit 06620b1) gives 10.9 mW a tile and 177 mW a unit. Tiles differ with their role: measured one by one, they
 draw 8.9 to 14.5 mW, and tile 2, which runs ten of the eleven mixed-radix slots, is the largest (runs/power_tiles.txt). Averaged over the whole run, with the load included, the same
 design reads 54 mW.
 

@@ -100,7 +100,7 @@ net's pins, where the net comes down from its routing layers to the cell. None l
      - Other object
      - Clock shape
      - Release 1.0
-     - Release 1.1
+     - 8b04054
      - Measured, nm
      - LEF, nm
      - Rule, nm
@@ -185,7 +185,7 @@ Every spacing meets the LEF's and none meets the rule's. The pins at which the m
 
    * - Pin
      - Release 1.0
-     - Release 1.1
+     - 8b04054
    * - BUFx12f A (a tree buffer's input)
      - 27
      - 29
@@ -196,9 +196,9 @@ Every spacing meets the LEF's and none meets the rule's. The pins at which the m
      - 18
      - 8
 
-In release 1.1 the markers lie on 34 of the 40 nets and under 14 of the 15 rules. The clk_core tree
+On the 8b04054 routing the markers lie on 34 of the 40 nets and under 14 of the 15 rules. The clk_core tree
 (CTS_NDR_0, with its delay buffers) has 17, every other tree between 1 and 8, and CTS_NDR_9 (the collector's
-word 4) none. The count moved from 70 to 58 because the top was routed again against the release 1.1 tile views
+word 4) none. The count moved from 70 to 58 because the top was routed again against the new tile views
 (80,121 um of wire before, 83,349 um now), and the pins' access shapes moved with it. The two sets cannot be
 matched marker by marker.
 
@@ -232,7 +232,7 @@ and a shape on the next M2 track is 18 nm away. On M1 the rule cannot be met at 
 could be met only by keeping both neighbouring tracks of every access point free.
 
 The router does not try. It draws the pin access of a net with a rule in the default rule, and the DEF marks
-those pieces TAPER. Of the pieces of the CTS nets on M1 and M2 in release 1.1, all 115 V1 vias and 50 M2
+those pieces TAPER. Of the pieces of the CTS nets on M1 and M2 of the 8b04054 routing, all 115 V1 vias and 50 M2
 patches are tapered, and so are 67 of the 88 M2 wires and 97 of the 119 V2 vias. The clock shape of every
 marker is either one of these tapered pieces (32 V1 enclosures and 22 M2 stubs) or the cell's own pin (4). The
 router counted no violation on the same shapes at the end of routing, so while it routes it holds tapered pieces
@@ -257,7 +257,7 @@ Proposed fix
 
 The rules should double the spacing from M3 up and keep the LEF's spacing on M1 and M2. The edit belongs at the
 start of flow/moorea_mrs/route.tcl, ahead of global routing. Only the router reads the rules, and an edit there
-leaves the clock stage's database as built, which matters because that stage does not repeat from run to run
+leaves the clock stage's database as built, which mattered while that stage did not repeat from run to run
 (MOOREA-MRS, section Repeatability):
 
 .. code-block:: tcl
@@ -276,12 +276,12 @@ leaves the clock stage's database as built, which matters because that stage doe
 
 The electrical cost should be small. The pin access is already drawn at the LEF's spacing, and M3 to M7 keep
 36, 48 and 64 nm. The pieces that give up the double spacing are the M2 pieces that carry the rule now: 21 M2
-wires and 22 V2 vias of the 40 nets in release 1.1, all of them short stubs beside a pin. The layout cost is a
+wires and 22 V2 vias of the 40 nets of the 8b04054 routing, all of them short stubs beside a pin. The layout cost is a
 new routing of the top, because global and detailed routing see a different rule. Every figure of the top after
 routing can then move.
 
 Two other fixes were weighed and not proposed. With -apply_ndr none the 40 nets lose the double spacing on M4 to
-M7 as well, where they run for most of their length (112 M4 and 50 M5 wires in release 1.1), and this gives up
+M7 as well, where they run for most of their length (112 M4 and 50 M5 wires on the 8b04054 routing), and this gives up
 the spacing that the rule exists for. Leaving the rule as it is keeps a layout that meets the LEF's spacing
 and sign-off. It also keeps the markers on every read-back, and with them the reason why the routing ECO stage
 stops after two passes. In release 1.0 the third pass ripped up nets around them and stopped on DRT-1231.
@@ -311,3 +311,12 @@ What was not checked
 - Shapes on M3 to M7 were not measured here. The router found no marker there, including at the tapered patches
   on M3, M4 and M5.
 - The check pass is not a sign-off check, and its count is not compared with any limit.
+
+On the release 1.1 routing
+--------------------------
+
+The same check and measurement ran on the routed database of release 1.1 (commit 06620b1), one router pass at
+2 threads: 64 markers, 12 on M1 and 52 on M2, every one at a pin of a net with a CTS_NDR_* rule and none along a
+wire, each meeting the LEF's spacing and none the rule's. runs/release_1_1.rst (section Clock rule markers on the
+release routing) gives the counts by layer, object and spacing. The cause above stands, and the proposed fix was
+not applied in that release.

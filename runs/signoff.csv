@@ -3,19 +3,19 @@ moorea_mrs,bench_cycles_per_coefficient,11
 moorea_mrs,bench_latency_cycles,408
 moorea_mrs,bench_steady_from_ns,22114.8
 moorea_mrs,bench_steady_to_ns,25460.1
-moorea_mrs,cell_area_um2,1239.97
+moorea_mrs,cell_area_um2,1247.65
 moorea_mrs,core_area_um2,132688
 moorea_mrs,die_area_um2,134964
 moorea_mrs,excepted_endpoints,164
 moorea_mrs,exceptions,22
-moorea_mrs,hold_slack_ns,0.002625
+moorea_mrs,hold_slack_ns,0.002793
 moorea_mrs,max_delays_ns,0.889
 moorea_mrs,period_ns,0.889
-moorea_mrs,power_mw,176.998
-moorea_mrs,setup_slack_ns,0.024418
+moorea_mrs,power_mw,177.01
+moorea_mrs,setup_slack_ns,0.038913
 moorea_mrs,synth_cells,5397
 moorea_mrs,timed_endpoints,12272
-moorea_mrs,wire_length_um,83349.2
+moorea_mrs,wire_length_um,83769.7
 mrs_tile,bench_cycles_per_coefficient,11
 mrs_tile,bench_latency_cycles,408
 mrs_tile,bench_steady_from_ns,22114.8
