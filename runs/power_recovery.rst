@@ -266,7 +266,7 @@ input queue reached 84.2 ps at SS, which the top's clock stage, unlike the tile'
 The 0.3 mW are 0.2% of the unit, so the strip keeps its tree in this work; a slew pass would have to come first.
 
 After the 8b04054 run
---------------------
+---------------------
 
 The worst setup of flat timing in the 8b04054 run, +2.2 ps at SS, was a strip path from an input port (in_valid
 to in_ready), not a path inside a tile. In the top of commit 731288c, rebuilt as above, flat timing read +0.4 ps
