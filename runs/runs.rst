@@ -217,6 +217,43 @@ picoseconds.
      - 0 (242,843 stock markers)
      - 1,239 (top cells)
      - adf041d, runs/release_1_0.rst
+   * - moorea_mrs, rebuild from the 8b04054 clock-tree database, slew repair at 25% margin
+     - GDS, partial sign-off PASS (electrical, slack, routing, LVS and 11 more); flat setup +0.4 ps
+     - +23.5
+     - 0
+     - +2.2
+     - 0
+     - not run
+     - 1,240 (top cells)
+     - 731288c, runs/power_recovery.rst
+   * - moorea_mrs, rebuild from the 8b04054 placement, no mirroring, setup margin 30 ps
+     - GDS, partial sign-off PASS (slack, clocks, electrical, routing, parasitics, DRC, LVS); flat setup
+       +12.8 ps
+     - +38.9
+     - 0
+     - +2.8
+     - 0
+     - 0 (242,872 stock markers)
+     - 1,248 (top cells)
+     - 06620b1, runs/release_1_1.rst
+   * - mrs_tile, make signoff from a clean clone, release 1.1
+     - GDS, SIGNOFF PASS, and PASS with --release, 10.89 mW
+     - +12.8
+     - 0
+     - +5.3
+     - 0
+     - 0 (11,371 stock markers)
+     - 4,248 (62%)
+     - 06620b1, runs/release_1_1.rst
+   * - moorea_mrs, make signoff from a clean clone, release 1.1
+     - GDS, SIGNOFF PASS, and PASS with --release, 177.01 mW
+     - +38.9
+     - 0
+     - +2.8
+     - 0
+     - 0 (242,872 stock markers)
+     - 1,248 (top cells)
+     - 06620b1, runs/release_1_1.rst
 
 Records of the runs
 -------------------
@@ -275,3 +312,7 @@ the tile stand, each confirmed by a run in runs/mutants.rst.
 The clean make signoff of 82e12e1 (runs/closure.rst) failed the top on one routing spot that the router had not
 counted, and two tile latency scripts for want of a tile bench log. The routing ECO stage and the tile bench in
 make signoff cleared both, and the clean run of adf041d passed everything (runs/release_1_0.rst).
+
+The clean make signoff of 8b04054 (runs/power_recovery.rst) failed the top on one routed slew. Commits 0614241
+and 731288c repair slew and load again at global route, and 06620b1 gives input paths the setup margin that flat
+timing takes from them; the clean run of 06620b1 passed everything (runs/release_1_1.rst).
