@@ -733,7 +733,7 @@ channels, and a north margin of 4.05 um (the top's floorplan report). The outlin
 limits as die-area goals of 7,060 um2 for the tile and 134,965 um2 for the die.
 
 At the make signoff runs from a clean checkout of commit adf041d (release 1.0) and of commit 06620b1 (release
-1.1), both levels are signed off, and pass the release bars too (README, section Status). The outline did not
+1.1), both levels are signed off, and pass the release bars too (*MOOREA-MRS*, section Status). The outline did not
 change between them.
 
 The tiles stand in one column above the south strip. In the strip the queue and serializer sit above the input
