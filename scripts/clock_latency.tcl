@@ -49,7 +49,7 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-# {clock {pin {corner seconds}}} of every register, from the sign-off helper that the constraints source
+# {clock {pin {corner seconds}}} of every register, from sign-off's clock_arrival procedures, which the constraints source
 set latencies [::clock_arrival::latencies]
 proc stats {values} {
   if {![llength $values]} {
