@@ -12,6 +12,7 @@ include flow/moorea_mrs.mk
 include flow/handoff.mk
 include tests/unit/unit.mk
 include tests/mutants/mutants.mk
+include eco/eco.mk
 
 # the test command that CI runs
 ci:

@@ -29,13 +29,14 @@ signoff_step() {
   [[ $verdict == "SIGNOFF PASS" || $verdict == "SIGNOFF OPEN" || $verdict == "SIGNOFF PARTIAL" ]]
 }
 
-# function: model, unit benches, sign-off's bench and mutants (8 cores)
+# function: model, unit benches, the count's proof, sign-off's bench and mutants on the ECO'd unit (8 cores)
 function_group() {
   step model make model
   step unit_madd make test-madd
   step unit_tile make test-tile
-  step signoff_top_function signoff_step "$logs/signoff_top_function" signoff/moorea_mrs.toml \
-    --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/moorea_mrs
+  step eco_proof make eco-proof
+  step signoff_top_function signoff_step "$logs/signoff_top_function" signoff/moorea_mrs_eco.toml \
+    --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/moorea_mrs_eco
   step signoff_tile_function signoff_step "$logs/signoff_tile_function" signoff/mrs_tile.toml \
     --only lock,design,bench -j 8 --out build/ci/signoff/mrs_tile
 }
@@ -48,10 +49,13 @@ implementation_group() {
   step tile_floorplan_check_selftest make check-floorplan-selftest
   step tile_early signoff_step "$logs/tile_early" signoff/mrs_tile.toml \
     --early build/mrs_tile/3_place.odb -j 4 --out build/ci/signoff-early/mrs_tile
-  step top_synth make moorea_mrs-synth
-  step top_early signoff_step "$logs/top_early" signoff/moorea_mrs.toml \
-    --early build/moorea_mrs/1_synth.v -j 4 --out build/ci/signoff-early/moorea_mrs
+  step top_synth make moorea_mrs_eco-synth
+  step top_early signoff_step "$logs/top_early" signoff/moorea_mrs_eco.toml \
+    --early build/moorea_mrs_eco/1_synth.v -j 4 --out build/ci/signoff-early/moorea_mrs_eco
 }
+
+# both groups read the patched copy of release 1.2
+step eco_source make eco-source
 
 function_group > "$logs/function_group.out" 2>&1 &
 function_pid=$!
@@ -62,7 +66,7 @@ cat "$logs/function_group.out" "$logs/implementation_group.out"
 
 passed=$(cat "$logs"/*.result | grep -c '^PASS')
 failed=$(cat "$logs"/*.result | grep -c '^FAIL')
-expected=11
+expected=13
 if ((passed + failed != expected)); then
   echo "FAIL only $((passed + failed)) of $expected steps reported a result"
   failed=$((failed + expected - passed - failed))

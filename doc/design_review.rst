@@ -160,3 +160,78 @@ The reviewer also judged the power targets plausible but not derived. Reaching 1
 registers that are never gated. Because tile 1 multiplies by the small plaintext modulus, it may not be the
 largest tile, so the unit's figure is given both as sign-off counts it and as the sum of the sixteen measured
 tiles.
+
+Functional ECO, release 1.2
+---------------------------
+
+The plan of the functional ECO (release 1.2) had its own review round by one reviewer with the requirements, the
+architecture plan, the job plan and the release 1.1 design and documents. Each fix below is part of the job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - A count synchronized bit by bit without Gray code reads 511 between 255 and 256, because each bit's path
+       may take up to 889 ps. The crossings check passes, since it does not judge Gray coding, and zero-delay
+       simulation never shows it. A Gray count cleared by rst_n still changes several bits at once (0101 to 0000
+       can be sampled as 0100 and read as 7).
+     - serious
+     - A Gray count from a register straight into the first stages, with an RTL assertion and a formal proof
+       that a step outside reset changes at most one bit, increment and wrap included. A RESULTS read from rst_n
+       falling until CORE_IN_RESET clears may return any value, and a driver reads STATUS after RESULTS
+       (specification, section Clock crossings).
+     - the formal proof (make eco-proof) and its failing input, a binary count, and bench runs test=status and
+       test=status_reset
+     - fix in the design, covered at the release 1.2 run
+   * - E2
+     - After a minimum presetn pulse with about 37 coefficients in flight, a BUSY synchronizer that resets to 0
+       reads 0 for 2 to 3 pclk cycles, and the driver gates clk_core. An OR of the queue and in-flight terms fed
+       straight into the synchronizer can glitch low when the last result leaves as a coefficient is accepted.
+     - serious
+     - BUSY comes from a clk_core register into an mrs_sync that resets to 1.
+     - bench run test=status_reset (presetn under traffic, STATUS read in the first cycle after it) and the
+       four-state run
+     - fix in the design, covered at the release 1.2 run
+   * - E3
+     - The read data are registered at the setup edge. A change just before edge E1 whose first stage resolves
+       to the old value is registered at E4 and completes at E5, so a read completing at E4, just over 3 pclk
+       cycles after the change, misses it although the release 1.1 interface promised it. RESULTS changes two
+       clk_core cycles after out_valid and lags further.
+     - serious
+     - The status window is derived again with a first stage that resolves late, as 4 pclk cycles plus 889 ps.
+       It is listed as a correction of the interface that applies to releases 1.0 and 1.1 too, and the window
+       of RESULTS adds its 2 clk_core cycles.
+     - bench run test=status (reads at the window's edge at random pclk phase), *MOOREA-MRS interface* and
+       *MOOREA-MRS integration manual*
+     - fix in the documents, covered at the release 1.2 run
+   * - E4
+     - Release 1.1 ties 22 apb_prdata bits low, and BUSY, REVISION and RESULTS need all of them, so the ECO adds
+       22 pclk port registers. A cells_removed goal of 0 leaves the replaced ties unloaded.
+     - serious
+     - The 22 bits become pclk port registers at the APB pins. The replaced ties and logic are removed and
+       listed in frozen.except with their reason, cells_removed equals their count, and the mean latency of the
+       pclk port registers stays within the port window of release 1.1's.
+     - the ECO sign-off configuration's frozen check, goals and port skew, and the cell mix script
+     - fix in the design, covered at the release 1.2 run
+   * - E5
+     - A mutant in the count's high bits (bit 20 stuck at 0) needs 2^20 results after one reset, about 10 ms of
+       simulated time, against a 40 s budget for all runs. With the top's control draw at 16 of 20 against a bar
+       of 14, three such survivors fail the check.
+     - serious
+     - The mutant draw runs early on the patched RTL, and reachable survivors get better tests. Survivors in the
+       high count bits are covered by the formal proof and listed. If the bars still fail, the miss stands in the
+       pending list with the mutants and the reason, and neither the design nor the draw is changed to remove
+       one.
+     - sign-off mutants on the ECO configuration, and *Surviving mutants*
+     - fix in the tests, covered at the release 1.2 run
+
+The review also noted that about 88 new pclk sinks join the 61 on eight leaves, for which the job allows new leaf
+buffers within the clock stage's slew bound, and that the top's final stage places only fill cells, so the ECO
+takes out no decap.

@@ -12,7 +12,9 @@ that run's sign-off reports, build/signoff/mrs_tile/report.json and build/signof
 build folder, and the project's own checks of the same run are logged under build/scripts/logs there. In that run
 both levels give SIGNOFF PASS, and again with --release, and all 26 own checks pass (*Release 1.1*). Release 1.1
 has the ports, pins, outline, grid and function of release 1.0 (commit adf041d); its power and its clock latency
-differ (sections Power and Clocks).
+differ (sections Power and Clocks). Release 1.2 is an ECO on release 1.1 that adds STATUS.BUSY, the RESULTS
+register and INFO.REVISION (section Status and results) and changes no port, pin, port budget or arithmetic. Its
+sign-off run has not been made yet, and every layout figure in this manual is release 1.1's.
 
 Outline
 -------
@@ -214,8 +216,9 @@ Resets
 =======  ====================================  ===================================================================
 Reset    Minimum low time                      Clears
 =======  ====================================  ===================================================================
-rst_n    24 clk_core cycles and 3 pclk cycles  the strip's core registers, the load state and the loaded flag, and
-                                               the valid bits of every tile, tile by tile
+rst_n    24 clk_core cycles and 3 pclk cycles  the strip's core registers, the result count among them, the load
+                                               state and the loaded flag, and the valid bits of every tile, tile by
+                                               tile
 presetn  3 pclk cycles                         CTRL, ERROR, the APB outputs and the pclk side of the push handshake
 =======  ====================================  ===================================================================
 
@@ -249,10 +252,10 @@ Step  Access                                              Completes
 5     read STATUS until bit 0, LOADED, is 1               in_ready then rises and coefficients can be sent
 ====  ==================================================  ============================================================
 
-INFO (0x00C) reads 0x010102D0 for this build. A CFG_DATA write that ends with PSLVERR leaves its cause in STATUS
-bits 6:4, as listed in *MOOREA-MRS interface*, section Registers. After ERROR 3 (core in reset) the whole image
-must be pushed again, whereas after ERROR 4 (a word beyond the 720th) the load can still be ended. A load may be
-requested under traffic, and coefficients accepted before it complete with the old constants
+INFO (0x00C) reads 0x110102D0 in release 1.2 at LANES = 1. A CFG_DATA write that ends with PSLVERR leaves its
+cause in STATUS bits 6:4, as listed in *MOOREA-MRS interface*, section Registers. After ERROR 3 (core in reset)
+the whole image must be pushed again, whereas after ERROR 4 (a word beyond the 720th) the load can still be ended.
+A load may be requested under traffic, and coefficients accepted before it complete with the old constants
 (*MOOREA-MRS interface*, section Order of events).
 
 Input and output
@@ -277,6 +280,36 @@ The two tile figures come from the tile bench, which make signoff runs before th
 
 The latency is 40 + 16·(13 + L) cycles with the L = 10 stages of the multiply-add (specification, section
 Latency). A coefficient that waits behind others in the four-entry queue takes longer.
+
+Status and results
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds three fields to the register map, which *MOOREA-MRS interface* specifies in sections Registers
+and Order of events.
+
+========  =======  ==============================================================================================
+Field     Address  Content
+========  =======  ==============================================================================================
+BUSY      0x004    STATUS bit 3, 1 while the unit holds a coefficient whose result has not left on out_valid
+RESULTS   0x010    read only, the number of out_valid pulses since the core reset, modulo 2^32
+REVISION  0x00C    INFO bits 31:28, 1 in release 1.2
+========  =======  ==============================================================================================
+
+A driver tells the releases apart by INFO.REVISION, which reads 0 in releases 1.0 and 1.1 and 1 in release 1.2.
+In the earlier releases STATUS bit 3 reads 0 and an access to 0x010 ends with PSLVERR and ERROR 1.
+
+STATUS.LOADED, ACCEPTING, CORE_IN_RESET and BUSY reach pclk through two-stage synchronizers, and so does the
+count behind RESULTS. A read shows every change made more than 4 pclk cycles plus 889 ps (20.9 ns in func mode)
+before it completes, and never one made less than 3 pclk cycles before. BUSY adds one clk_core cycle to that
+window, and RESULTS adds two clk_core cycles counted from out_valid. *MOOREA-MRS interface* of releases 1.0 and
+1.1 gave this status window as 3 pclk cycles (15 ns). The corrected window holds for those releases too, and a
+driver written to the old figure must wait the longer one.
+
+A driver reads RESULTS first and then STATUS, and discards the count if STATUS.CORE_IN_RESET is set, because a
+RESULTS read from rst_n falling until CORE_IN_RESET clears may return any value. After the reset the count starts
+again from 0. Before clk_core is stopped, input must be held back and STATUS read until BUSY is 0, in a read that
+completes more than the status window plus one clk_core cycle after the last input transfer. Every result has
+then left on out_valid. BUSY reads 1 after presetn until the pclk side has seen the core, even with the unit idle.
 
 Scan
 ----

@@ -4,7 +4,8 @@ MOOREA-MRS interface
 The top level, moorea_mrs, takes coefficients on a valid/ready input, returns results on a valid-only output,
 and is configured through an APB4 slave on its own clock. Each of the sixteen tiles, mrs_tile, talks only to its
 neighbours through pins on its north and south edges. The arithmetic, the load state and the resets behind these
-ports are specified in *MOOREA-MRS specification*.
+ports are specified in *MOOREA-MRS specification*. This manual describes release 1.2, and section Earlier
+releases gives what releases 1.0 and 1.1 read differently.
 
 Top ports
 ---------
@@ -437,8 +438,8 @@ Registers
    * - 0x004
      - STATUS
      - RO
-     - 0x00000004
-     - load and error status
+     - 0x0000000C
+     - load, busy and error status
    * - 0x008
      - CFG_DATA
      - WO
@@ -447,8 +448,13 @@ Registers
    * - 0x00C
      - INFO
      - RO
-     - 0x010102D0
-     - sizes, 0x010202D0 with LANES = 2
+     - 0x110102D0
+     - revision and sizes, 0x110202D0 with LANES = 2
+   * - 0x010
+     - RESULTS
+     - RO
+     - 0x00000000
+     - number of results since the core reset
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -467,8 +473,9 @@ Registers
      - CORE_IN_RESET
      - the pclk side's own synchronizer of rst_n, 1 from presetn until it sees rst_n high
    * - 3
-     -
-     - 0
+     - BUSY
+     - the core holds work, that is a coefficient in the input queue or an accepted coefficient whose result has
+       not yet been driven on out_valid, and 1 from presetn until the synchronizer sees the core's value
    * - 6:4
      - ERROR
      - cause of the most recent PSLVERR since presetn
@@ -493,13 +500,13 @@ Registers
      - TILES
      - 16
    * - 31:28
-     -
-     - 0
+     - REVISION
+     - 1
 
-Any address not listed, including one off a word boundary, is not mapped. CTRL.LOAD set to 1 requests the load
-state and 0 ends it. Writing the value it already holds has no effect. ERROR
-is set at every PSLVERR to the code of its cause, is kept through successful transfers and reads, and is cleared
-only by presetn.
+RESULTS counts the out_valid pulses since the core reset, modulo 2^32. rst_n clears the count and presetn does
+not. Any address not listed, including one off a word boundary, is not mapped. CTRL.LOAD set to 1 requests the
+load state and 0 ends it. Writing the value it already holds has no effect. ERROR is set at every PSLVERR to the
+code of its cause, is kept through successful transfers and reads, and is cleared only by presetn.
 
 .. list-table:: Error codes
    :header-rows: 1
@@ -525,7 +532,7 @@ only by presetn.
    * - Access
      - Response
      - Effect
-   * - read CTRL, STATUS or INFO
+   * - read CTRL, STATUS, INFO or RESULTS
      - OKAY
      - register value
    * - read CFG_DATA
@@ -537,13 +544,13 @@ only by presetn.
    * - write CFG_DATA, apb_pstrb = 4'hF
      - see below
      - at most one push
-   * - write STATUS or INFO
+   * - write STATUS, INFO or RESULTS, any apb_pstrb
      - PSLVERR, ERROR 1
      - none
    * - write CTRL or CFG_DATA with another apb_pstrb
      - PSLVERR, ERROR 1
      - none
-   * - any other address
+   * - any address not in the register table
      - PSLVERR, ERROR 1
      - none, reads 0
 
@@ -556,9 +563,25 @@ acknowledge.
 Order of events
 ---------------
 
-STATUS.LOADED, ACCEPTING and CORE_IN_RESET reach the pclk side through synchronizers. A read shows every change
-made more than 3 pclk cycles (15 ns in func mode) before the read completes, and may or may not show a later
-change. This is the status window. The outcome is as follows wherever requests meet on one register or resource.
+STATUS.LOADED, ACCEPTING, CORE_IN_RESET and BUSY reach the pclk side through two-stage synchronizers, as does the
+count behind RESULTS. The source of each is a clk_core register, or the rst_n pin for CORE_IN_RESET, and the
+constraints bound every path from it to the first stage to 889 ps. The first stage can resolve to the old value at
+the first pclk edge after a change arrives, and the second stage follows one edge later. The read data are
+registered at the first pclk edge of the transfer, which completes one edge later. A read therefore shows every
+change made more than 4 pclk cycles plus 889 ps (20.9 ns in func mode) before the read completes, and may or may
+not show a later change. It never shows a change made less than 3 pclk cycles before it completes, because the
+first stage samples its input no later than two pclk edges before the edge that registers the read data. This is
+the status window.
+
+BUSY and RESULTS lag the events that they report by their clk_core registers. The busy register is 1 from the
+clk_core edge after a coefficient is accepted, and 0 from the edge after out_valid rises for the last result
+held. BUSY therefore adds one clk_core cycle to the status window, at its rise and at its fall. The count changes
+at the second clk_core edge after the edge at which out_valid rises. A read of RESULTS that completes at time C
+includes every result whose out_valid rose more than 2 clk_core cycles plus the status window before C, and no
+result whose out_valid rose less than 3 pclk cycles before C. Outside a core reset the read returns a value that the count held within that
+window, never a mix of two values.
+
+The outcome is as follows wherever requests meet on one register or resource.
 
 .. list-table::
    :header-rows: 1
@@ -604,16 +627,43 @@ change. This is the status window. The outcome is as follows wherever requests m
        and no transfer takes place after that. Every coefficient accepted before returns its result, computed
        with the previous constants, and the first push waits until the last of these results has left.
    * - STATUS read while a push completes
-     - A push changes none of LOADED, ACCEPTING and CORE_IN_RESET. Its ERROR code is shown by every later read.
-       After CTRL.LOAD = 0 the loaded flag is shown within the status window once the core has seen the write.
+     - A push changes none of LOADED, ACCEPTING, CORE_IN_RESET, BUSY and RESULTS. Its ERROR code is shown by
+       every later read. After CTRL.LOAD = 0 the loaded flag is shown within the status window once the core has
+       seen the write.
    * - APB access while the pclk side is in reset
      - apb_pready stays low, no transfer completes and no register is written. A transfer in progress when
        presetn falls may still complete before the reset takes effect.
    * - APB access in the first cycle after presetn
-     - served as usual from the reset values (CTRL 0, ERROR 0). Within the status window STATUS can show the
-       synchronizers' reset values (LOADED 0, ACCEPTING 0, CORE_IN_RESET 1). A CFG_DATA write ends with ERROR 3
-       while CORE_IN_RESET shows 1 and with ERROR 2 after that.
+     - served as usual from the reset values (CTRL 0, ERROR 0). STATUS shows BUSY = 1, and within the status
+       window STATUS and RESULTS can show the other synchronizers' reset values (LOADED 0, ACCEPTING 0,
+       CORE_IN_RESET 1, RESULTS 0). A CFG_DATA write ends with ERROR 3 while CORE_IN_RESET shows 1 and with
+       ERROR 2 after that.
+   * - presetn under traffic
+     - BUSY reads 1, whatever the traffic, until the synchronizer has seen the core's value. RESULTS can read 0
+       within the status window and then reads the count, which presetn does not clear.
+   * - RESULTS read under traffic
+     - a value that the count held within the window given above. Consecutive reads never decrease, outside resets
+       and modulo 2^32.
+   * - rst_n under traffic
+     - The core reset clears the count and empties the queue and the stack, so BUSY reads 0 within the status
+       window. From rst_n falling until STATUS.CORE_IN_RESET clears, a RESULTS read may return any value, so a
+       driver reads STATUS after RESULTS and discards the count if CORE_IN_RESET is set. After that RESULTS
+       counts from 0. No coefficient accepted before the reset returns a result after it.
+   * - BUSY and RESULTS during a load
+     - The load waits for the queue and the stack to drain, so BUSY reads 0 within the status window once every
+       accepted coefficient has returned its result, and RESULTS includes those results.
+   * - write to RESULTS under traffic
+     - PSLVERR, ERROR 1. The count is unchanged.
    * - presetn during a load
      - the load ends and the constants are not loaded, unless exactly 720 words had been pushed
    * - input transfer in the first cycle in which in_ready is high
      - accepted as usual
+
+Earlier releases
+----------------
+
+Releases 1.0 and 1.1 have no BUSY, RESULTS or REVISION. In them STATUS bit 3 reads 0, the address 0x010 is not
+mapped (an access ends with PSLVERR and ERROR 1, and a read returns 0), and INFO bits 31:28 read 0, so INFO reads
+0x010102D0 (0x010202D0 with LANES = 2). Their interface gave the status window as 3 pclk cycles, which is too
+short for the same synchronizers and read path. The status window of section Order of events is the corrected
+figure and applies to releases 1.0 and 1.1 as well.

@@ -303,6 +303,14 @@ leave in the order in which the coefficients were accepted. There is no back-pre
 reserved on the way in. The strip counts the frames in flight, that is the frames accepted whose results have not
 yet been collected, for the load state.
 
+The module mrs_core_status, beside the APB slave, holds the clk_core side of STATUS.BUSY and RESULTS, which
+release 1.2 adds (*MOOREA-MRS interface*, section Registers). Its busy register is 1 while the input queue, the
+serializer or the stack holds work, one clk_core cycle behind that condition. A registered copy of out_valid
+advances a 32-bit Gray-coded count of results, which therefore changes at the second clk_core edge after out_valid
+rises. The core reset clears all three. They are registers, because no logic may reach the pclk synchronizers
+(section Clock crossings). Release 1.1 has none of them and ties the 22 apb_prdata bits 3, 8, 10 to 15, 17 to 23
+and 25 to 31 low, which release 1.2 drives from pclk port registers like the other bits.
+
 Configuration
 -------------
 
@@ -506,9 +514,10 @@ load needs 3 + 15·(13 + L) cycles, 348 at L = 10, to reach tile 16.
 Clock crossings
 ---------------
 
-clk_core and pclk are asynchronous. Every synchronizer is an instance of mrs_sync with two stages, and a level
-that changes is seen at the receiver's second or third edge after the change. Data cross only when held stable
-under a synchronized qualifier.
+clk_core and pclk are asynchronous. Every synchronizer is an instance of mrs_sync with two stages. The constraints
+bound every crossing path to one clk_core period (889 ps), and a level that changes is seen at the receiver's
+second or third edge after the change reaches the first stage. Data cross only when held stable under a
+synchronized qualifier, except the result count, which crosses in Gray code.
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +541,12 @@ under a synchronized qualifier.
    * - rst_n
      - to pclk
      - level, reset value "core in reset" (STATUS.CORE_IN_RESET)
+   * - busy register
+     - clk_core to pclk
+     - level, reset value 1 (STATUS.BUSY)
+   * - result count
+     - clk_core to pclk
+     - 32-bit Gray code, reset value 0, converted to binary for the read (RESULTS)
 
 The handshake follows two rules so that a handshake cut by either reset never repeats a push. The core takes a
 request only after it has sampled the request low since its own reset ended, so its request synchronizer holds
@@ -544,6 +559,22 @@ synchronizer must first see rst_n high. The core has left reset and sampled the 
 cycles (5.3 ns) after rst_n rises, counting three synchronizer cycles, the strip's reset register and the two
 stages of the request synchronizer. The first request after a core reset therefore always finds the core ready to
 count it. This margin needs a pclk period above three clk_core periods and holds in func mode.
+
+The result count crosses without a qualifier. Its register drives the first stages of the 32-bit synchronizer
+with no logic between them. Outside a core reset each step of the count changes exactly one bit, and steps are at
+least five clk_core cycles apart, as results are. The 889 ps bound on every clk_core-to-pclk path limits the skew
+between the bits to one clk_core period, and every bit of one step has reached its first stage before the next
+step starts. A pclk edge therefore samples at most one changing bit, which resolves to its old or its new value,
+and the read returns a value that the count held. The pclk side converts the second stages' Gray code to binary
+for the read. An assertion in mrs_core_status checks in every clk_core cycle outside reset that the next step
+changes at most one bit. The core reset clears the count in one step and can change many bits at once, which is
+why a read from rst_n falling until STATUS.CORE_IN_RESET clears may return any value (*MOOREA-MRS interface*,
+section Order of events).
+
+BUSY crosses as a level from its register, and no glitch of the queue, serializer and stack terms reaches its
+synchronizer. The synchronizer resets to 1, and after presetn BUSY reads 1 until the pclk side has seen the
+core's value, which keeps a presetn from showing an idle core while work is held. Release 1.1 has neither
+crossing.
 
 Resets
 ------
@@ -563,7 +594,8 @@ What each reset clears
    * - Unit
      - rst_n
      - presetn
-   * - strip core registers: queue, serializer, collector, in_ready, out_valid, frames in flight, reset wave
+   * - strip core registers: queue, serializer, collector, in_ready, out_valid, frames in flight, reset wave,
+       busy register, registered out_valid, result count
      - cleared
      - kept
    * - load state, loaded flag, push count, core side of the handshake, core synchronizers of CTRL.LOAD and the
@@ -615,6 +647,10 @@ is in reset.
    * - STATUS.CORE_IN_RESET
      - set from 2 or 3 pclk cycles after rst_n falls until 2 or 3 pclk cycles after it rises
      - reads 1 from presetn until the synchronizer sees rst_n high
+   * - STATUS.BUSY, RESULTS
+     - BUSY reads 0 within the status window, because the reset empties the queue and the stack. RESULTS may
+       read any value from rst_n falling until STATUS.CORE_IN_RESET clears, and counts from 0 after that.
+     - BUSY reads 1 and RESULTS can read 0 until their synchronizers see the core's values. The count is kept.
 
 After rst_n rises, tile 1 leaves reset one cycle after the strip's reset register and tile 16 leaves 15 cycles
 after tile 1, about 20 clk_core cycles after rst_n rises. The core takes no push before then. The first
@@ -929,7 +965,9 @@ Test
 
 The design is full scan with synchronous resets throughout. Clock gates are ICG cells behind mrs_clock_gate, and
 their test enable is scan_en (s_scan_en in a tile, passed north on n_scan_en as a wire). Synchronizers are behind
-mrs_sync, and no chain ends on a first synchronizer stage.
+mrs_sync, and no chain ends on a first synchronizer stage. The flops that release 1.2 adds are scan flops in
+their own clock's strip chains: the busy register, the registered out_valid and the result count on chains 4
+and 5 (clk_core), and the BUSY and count synchronizers and the new apb_prdata port registers on chain 6 (pclk).
 
 .. list-table::
    :header-rows: 1

@@ -3,9 +3,12 @@ HANDOFF_THREADS ?= 2
 HANDOFF_PENDING ?= build/scripts/pending.txt
 HANDOFF_BAD := $(HANDOFF_READBACK)/selftest
 
+# the unit's hand-off is the ECO'd one of release 1.2
+HANDOFF_TOP = $(ECO_HANDOFF)
+
 .PHONY: handoff handoff-readback handoff-selftest
 
-handoff: mrs_tile-handoff moorea_mrs-handoff
+handoff: mrs_tile-handoff moorea_mrs_eco-handoff
 
 # The read-back takes the hand-off folders as they are and builds nothing, so a missing view is a miss.
 # Both levels run, the tile first, and a miss goes to the project's pending rows like the other scripts'.
@@ -14,6 +17,7 @@ handoff-readback:
 	@status=0; for top in mrs_tile moorea_mrs; do \
 	  SCRIPTS_PENDING=$(HANDOFF_PENDING) scripts/check.sh handoff_readback_$$top $(HANDOFF_READBACK)/$$top.log \
 	    $(PYTHON_EXE) scripts/handoff_readback.py $$top --output $(HANDOFF_READBACK)/$$top \
+	    $$([ $$top = moorea_mrs ] && echo --views $(HANDOFF_TOP)) \
 	    --threads $(HANDOFF_THREADS) || status=1; done; exit $$status
 
 # Both scripts once on bad input. The budgets: the tile's functional constraints with s_rst_n left out
@@ -36,11 +40,11 @@ handoff-selftest:
 	@echo "PASS selftest_port_budgets: writes no budgets when s_rst_n has no input delay"
 	for file in moorea_mrs.gds moorea_mrs.v moorea_mrs.spef moorea_mrs_func_budgets.csv \
 	    $(foreach corner,$(MOOREA_CORNERS),moorea_mrs_$(corner).lib); do \
-	  ln -s $(abspath $(MOOREA_HANDOFF))/$$file $(HANDOFF_BAD)/handoff/$$file; done
+	  ln -s $(abspath $(HANDOFF_TOP))/$$file $(HANDOFF_BAD)/handoff/$$file; done
 	awk '/^  SIZE / { $$2 = sprintf("%.3f", $$2 + 0.002) } /^  PIN apb_paddr\[0\]$$/ { pin = 1 } \
-	  pin && /^ *RECT / { $$3 += 1; $$5 += 1; pin = 0 } { print }' $(MOOREA_HANDOFF)/moorea_mrs.lef \
+	  pin && /^ *RECT / { $$3 += 1; $$5 += 1; pin = 0 } { print }' $(HANDOFF_TOP)/moorea_mrs.lef \
 	  > $(HANDOFF_BAD)/handoff/moorea_mrs.lef
-	{ grep -v 'set_output_delay.*get_ports {out_valid}' $(MOOREA_HANDOFF)/moorea_mrs_func.sdc; \
+	{ grep -v 'set_output_delay.*get_ports {out_valid}' $(HANDOFF_TOP)/moorea_mrs_func.sdc; \
 	  echo 'set_false_path -from [get_pins {u_tile_01/no_such_pin}]'; } > $(HANDOFF_BAD)/handoff/moorea_mrs_func.sdc
 	@if $(PYTHON_EXE) scripts/handoff_readback.py moorea_mrs --views $(HANDOFF_BAD)/handoff \
 	    --output $(HANDOFF_BAD)/readback --modes func --corners slow --threads $(HANDOFF_THREADS) \

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# make signoff: both levels from their committed scripts to GDS and hand-off views, the sign-off
-# command on each level with every check in every mode, and the project's own scripts. Every step
+# make signoff: both levels from their committed scripts to GDS and hand-off views, the ECO of release
+# 1.2 on the unit, the sign-off command on the tile and the ECO'd unit with every check in every mode,
+# and the project's own scripts. Every step
 # runs even when one before it fails, and the last line counts them. Only SIGNOFF PASS counts as a
 # passed sign-off run.
 set -uo pipefail
@@ -40,12 +41,15 @@ signoff_level() {
 step tile_build make mrs_tile-gds mrs_tile-views mrs_tile-handoff
 SIGNOFF_JOBS=${SIGNOFF_SIDE_JOBS:-6} step tile_signoff signoff_level signoff/mrs_tile.toml build/signoff/mrs_tile &
 side=$!
-step top_build make moorea_mrs-final moorea_mrs-handoff
+# release 1.1's unit from its frozen scripts, then the ECO of release 1.2 on its routed database
+step top_build make moorea_mrs-final
+step eco_build make eco-source moorea_mrs_eco-final moorea_mrs_eco-gds moorea_mrs_eco-images moorea_mrs_eco-handoff
 wait $side
-step top_signoff signoff_level signoff/moorea_mrs.toml build/signoff/moorea_mrs
+step top_signoff signoff_level signoff/moorea_mrs_eco.toml build/signoff/moorea_mrs_eco
 # the tile bench prints the tile's own latency figures, which the latency scripts read
 step tile_bench make test-tile
-step own_checks make own-checks SCRIPTS_THREADS="${SCRIPTS_THREADS:-8}"
+step eco_proof make eco-proof
+step own_checks make eco-own-checks SCRIPTS_THREADS="${SCRIPTS_THREADS:-8}"
 step handoff_readback make handoff-readback HANDOFF_THREADS="${SCRIPTS_THREADS:-8}"
 step handoff_selftest make handoff-selftest HANDOFF_THREADS="${SCRIPTS_THREADS:-8}"
 
