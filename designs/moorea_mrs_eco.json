@@ -66,7 +66,9 @@
       "+test=sweep_apb_reset",
       "+test=reset_min",
       "+test=random",
-      "+test=scrambled"
+      "+test=scrambled",
+      "+test=status",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/spec.rst",
