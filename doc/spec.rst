@@ -966,8 +966,8 @@ Test
 The design is full scan with synchronous resets throughout. Clock gates are ICG cells behind mrs_clock_gate, and
 their test enable is scan_en (s_scan_en in a tile, passed north on n_scan_en as a wire). Synchronizers are behind
 mrs_sync, and no chain ends on a first synchronizer stage. The flops that release 1.2 adds are scan flops in
-their own clock's strip chains: the busy register, the registered out_valid and the result count on chains 4
-and 5 (clk_core), and the BUSY and count synchronizers and the new apb_prdata port registers on chain 6 (pclk).
+their own clock's strip chains: the busy register, the registered out_valid and the result count on chain 5
+(clk_core), and the BUSY and count synchronizers and the new apb_prdata port registers on chain 6 (pclk).
 
 .. list-table::
    :header-rows: 1
@@ -999,3 +999,60 @@ No chain mixes clocks. The scan outputs are tied low in the RTL until the chains
      - clk_core 889 ps, pclk 5 ns, scan_en low
    * - shift
      - both clocks at 10 ns (100 MHz), scan_en high
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 is made on the routed database of release 1.1 and leaves its RTL, constraints and flow scripts as
+they are, so that make still builds that database. The change of the RTL and of the testbench is a pair of
+patches in eco/, which make applies to a copy under build/eco. The tiles are not touched.
+
+The cells to add follow from the synthesis of the patched copy by the frozen synthesis script. eco/plan.py
+simulates every cone of both netlists that ends at a register, an output port, a clock gate or a tile input, on
+shared random values of their leaves (four sets of 65,536, two of them biased low and high so that address
+compares are reached). A cone that only the patched netlist has, or whose values differ, is copied whole, its
+buffers aside. A net of the copy that computes the same values as a logic net of the released netlist is taken
+from the database instead. The values only choose what to copy; sign-off's equiv proves the result against the
+patched netlist. The cones that feed nothing once the copies are in place are removed, back to registers, ports
+and tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Rule
+   * - placement
+     - The registered copy of out_valid and the busy register, with their input logic, stand at the mean of the
+       centres of their nets. Every other new cell does too, but no further east than the APB slave's
+       easternmost register, so that one strobe wire crosses the strip and the count stays beside the slave.
+       The released cells are locked while the new ones are legalized.
+   * - released drivers
+     - A released net whose new load stands more than 10 um from its driver takes a BUFx2 beside the driver.
+   * - clock
+     - A new register joins the nearest leaf buffer of its clock within 12 um that drives fewer than 14
+       registers, or else a new BUFx12f leaf beside it, driven from the parent of the nearest released leaf.
+   * - scan
+     - New registers join the strip chain of their clock that passes nearest (chain 5 or 6), grouped by leaf,
+       after a chain flop that is neither the last nor a first synchronizer stage, each second stage after its
+       first.
+   * - repair
+     - Slew, load, setup (30 ps of margin) and hold (4 ps) are repaired as in the release flow's route stage,
+       with every released cell and net held, so that only new cells are added or resized.
+   * - fill
+     - The strip's fill is taken out for the legalization and put back wherever no new cell stands. The gaps
+       next to new cells take new fill.
+   * - routing
+     - The nets that the ECO creates or gives other pins are routed, and so are the released nets whose wires
+       on M1 to M3 cross a new cell, whose pins they would block. Every other net keeps its wire. While the
+       router works that wire is set aside and the net is held as a special net with a copy of its shapes, so
+       that the router can neither move it nor rip it up. A held net that the router's markers name is routed
+       again in a second round.
+   * - final
+     - The release flow's final stage and GDS script, unchanged, on the ECO's database.
+
+The sign-off configuration of release 1.2, signoff/moorea_mrs_eco.toml, includes the same limits as release 1.1's.
+Its frozen check compares the final database with release 1.1's and keeps the pins, the pin order, the outline and
+the placement, so that no released cell moves. Its goals hold the moved cells to none, the removed cells to the
+number that the ECO reports and lists, the added cells to 1.5 times the plan and the released nets routed again to
+the plan's bound.

@@ -74,7 +74,7 @@ $(ECO_TOP)/plan/plan.tcl: $(ECO_TOP)/stamps/plan
 # The ECO stage on the routed database of release 1.1: the plan's cells placed and repaired, then the
 # nets that they create or touch routed again
 ECO_SETUP := $(MOOREA_SETUP) flow/moorea_mrs/scan.tcl
-ECO_ROUTE_ITERATIONS ?= 8
+ECO_ROUTE_ITERATIONS ?= 64
 $(ECO_TOP)/stamps/5_eco_place: $(MOOREA)/6_final.odb $(ECO_TOP)/plan/plan.tcl $(ECO_SETUP) eco/eco.tcl FORCE
 	$(call stamp,threads $(MOOREA_THREADS))
 $(ECO_TOP)/5_eco_place.odb: $(ECO_TOP)/stamps/5_eco_place

@@ -397,6 +397,9 @@ def main():
         report.write(f"copied logic cells: {logic}, buffers of the patched netlist left out: {len(buffered)}\n")
         report.write(f"logic nets of the released design reused: {reused}\n")
         report.write(f"cells to add: {len(cone_cells)}\n")
+        report.write(f"cells added at most, with buffers the layout needs: {len(cone_cells) * 3 // 2}\n")
+        report.write(f"released nets routed again at most, those whose pins change and those over a new cell: "
+                     f"{len(cone_cells)}\n")
         report.write(f"leaf nets of the released design: {len(leaf_nets)}\n")
     print(open(report_path).read(), end="")
 

@@ -148,6 +148,12 @@ proc hold {routed} {
         [$guide isConnectedToTerm] [$guide isJumper]]
     }
     $net clearGuides
+
+    # The router writes access points only for the pins that it routes, and stops on a stale one of a
+    # held pin (signal 11 in dbITerm::setAccessPoint), so held pins keep none.
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
     $wire detach
     $net setSpecial
     lappend held [list $net $wire $copy $guides]

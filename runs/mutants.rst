@@ -166,3 +166,24 @@ Only the design, bench, coverage and mutants checks were run on the new benches.
 the changed sweep_core_reset on both netlists and was not run, nor were the other checks of either level. The
 side-by-side runs sample the allowed inputs and do not cover them all, and the formal check starts from zeros.
 Neither reaches the netlist or scan mode.
+
+Release 1.2
+-----------
+
+The mutants check ran on the patched RTL and bench of release 1.2 (signoff/moorea_mrs_eco.toml, --only
+lock,design,bench,coverage,mutants, out folder build/signoff/eco_function), before the layout of the ECO was
+made. It passed with the whole draw caught (30 of 30) and 16 of 20 of the control draw, against bars of 26 and 14.
+The four survivors are top 92, 100, 102 and 108 above, in mrs_tile_output, mrs_load_control and mrs_serializer,
+which the ECO does not change, and they are decided as above. No mutant of the draw fell in the count's high
+bits. The draw placed one mutant in mrs_core_status, the busy register stuck at 0, and test=apb_reset caught it.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 626 s
+   12,all,caught,test=apb_reset,"build/eco/rtl/mrs_core_status.sv:19: u_core_status.busy stuck at 0"
+
+A count bit stuck at a value shows at a port only after 2^N results, beyond any run of the bench's time budget
+for N above about 12. The formal proof of the count (make eco-proof) covers such a mutant. A copy of
+mrs_core_status with bit 20 stuck at 0 fails the proof at one_bit_step, from a start state with bit 20 set, and
+with the count and its binary shadow started equal just below 2^20, count_matches fails two steps later. The copy
+and that second harness were made under build/ for this check and are not part of the project.

@@ -107,3 +107,8 @@ max = 48
 [[goal]]
 figure = "cells_added"
 max = 1140
+
+# the plan's bound on released nets routed again: those whose pins change and those whose wires cross a new cell
+[[goal]]
+figure = "nets_rerouted"
+max = 760
