@@ -310,6 +310,8 @@ foreach net [$block getNets] {
 }
 set leaf_load [dict create]
 set leaf_added [dict create]
+set branch [dict create]
+set branch_buffers {}
 dict for {domain list} $leaves {
   foreach leaf $list {
     lassign $leaf net driver
@@ -350,7 +352,29 @@ foreach {inst domain} [lsort -stride 2 -index 0 -command {apply {{a b} {
         set nearest_distance $distance
       }
     }
-    set parent [[$nearest findITerm A] getNet]
+    # The new leaves hang on a copy of that parent beside it, driven from the parent's own input, so that
+    # the released leaves keep the load and the latency that they were built with.
+    set released_parent [[[$nearest findITerm A] getNet] getITerms]
+    foreach iterm $released_parent {
+      if {[$iterm isOutputSignal]} {
+        set released_parent [$iterm getInst]
+        break
+      }
+    }
+    if {![dict exists $branch $released_parent]} {
+      set copy [odb::dbInst_create $block [$released_parent getMaster] "clkbuf_eco_branch_[dict size $branch]_$domain"]
+      park $copy
+      set copy_net [odb::dbNet_create $block "clknet_eco_branch_[dict size $branch]_$domain"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$released_parent findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      touch [[$released_parent findITerm A] getNet]
+      lappend new_insts $copy
+      lappend branch_buffers $copy
+      dict set position $copy [center $released_parent]
+      dict set branch $released_parent $copy_net
+    }
+    set parent [dict get $branch $released_parent]
     set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_eco_[incr leaf_count]_$domain"]
     set best [odb::dbNet_create $block "clknet_eco_[incr leaf_count]_$domain"]
     $best setSigType CLOCK
@@ -381,6 +405,21 @@ foreach buffer $leaf_buffers {
   }
   dict set position $buffer [list [expr {$xs / [llength $sinks]}] [expr {$ys / [llength $sinks]}]]
   puts "eco: new leaf [$net getName] with [llength $sinks] registers"
+}
+foreach copy $branch_buffers {
+  set net [[$copy findITerm Y] getNet]
+  set xs 0
+  set ys 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [dict get $position [$iterm getInst]] x y
+    incr xs $x
+    incr ys $y
+    incr count
+  }
+  dict set position $copy [list [expr {$xs / $count}] [expr {$ys / $count}]]
+  puts "eco: new branch [$net getName] with $count leaves"
 }
 dict for {net count} $leaf_added {
   puts "eco: leaf [$net getName] takes $count new registers, [dict get $leaf_load $net] in all"
@@ -482,20 +521,37 @@ dict for {chain flops} $joining {
       set after_distance $distance
     }
   }
+  # The new flops take the chain and the scan enable through buffers of their own, so that the repair can
+  # work on new nets alone: one in front of the first new flop, one after the last and one for SE.
   set member [lindex $members $after]
-  set next_si [[lindex $members [expr {$after + 1}]] findITerm SI]
-  set net [$next_si getNet]
-  set enable [[$member findITerm SE] getNet]
-  touch $net
+  set next [lindex $members [expr {$after + 1}]]
+  set next_si [$next findITerm SI]
+  set buffers {}
+  foreach {role from} [list enable [[$member findITerm SE] getNet] in [$next_si getNet]] {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "eco_scan_${role}_$chain"]
+    park $buffer
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect [odb::dbNet_create $block "eco_net_[incr counter]"]
+    touch $from
+    lappend new_insts $buffer
+    dict set position $buffer [place_of [lindex $ordered 0]]
+    dict set buffers $role $buffer
+  }
+  set enable [[[dict get $buffers enable] findITerm Y] getNet]
+  set net [[[dict get $buffers in] findITerm Y] getNet]
   foreach inst $ordered {
     [$inst findITerm SI] connect $net
     [$inst findITerm SE] connect $enable
     set net [[$inst findITerm QN] getNet]
   }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "eco_scan_out_$chain"]
+  park $buffer
+  [$buffer findITerm A] connect $net
   $next_si disconnect
-  $next_si connect $net
-  touch $net
-  touch $enable
+  [$buffer findITerm Y] connect [odb::dbNet_create $block "eco_net_[incr counter]"]
+  $next_si connect [[$buffer findITerm Y] getNet]
+  lappend new_insts $buffer
+  dict set position $buffer [center $next]
   puts "eco: chain $chain takes [llength $ordered] registers after [$member getName]"
 }
 
@@ -550,10 +606,13 @@ read_constraints
 estimate_parasitics -global_routing
 report_stage eco_placed
 
+# The release flow repairs setup to 30 ps of margin. On the ECO's first layout the count's increment read
+# +36 ps on the global-route parasitics and -14.6 ps extracted, since its wires run through the densest part
+# of the strip, so the new cells take 80 ps.
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 4 -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 80 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 8 -skip_gate_cloning -skip_buffer_removal
 foreach inst [$block getInsts] {
   if {![dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "NONE"} {
     lappend new_insts $inst
@@ -603,14 +662,16 @@ foreach entry $strip_fill {
   incr restored
 }
 puts "eco: [expr {[llength $strip_fill] - $restored}] fill cells stay out, where new cells stand"
-filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# The placer's grid does not see the restored fill, so the gaps beside new cells are filled by the final
+# stage, in a session of its own.
 global_connect
 
 # what the stage changed
 set report [open $reports/eco.txt w]
 set added 0
 foreach inst [$block getInsts] {
-  if {![dict exists $start_insts [$inst getName]] && ![string match ECO_FILLER_* [$inst getName]]} {
+  if {![dict exists $start_insts [$inst getName]]} {
     incr added
   }
 }

@@ -1,0 +1,119 @@
+Release 1.2 ECO, development runs
+=================================
+
+The ECO of release 1.2 was built in one development folder that started from the build of the clean make signoff
+run of commit 06620b1 (release 1.1), copied whole. Every stage of release 1.1 in it was current for the committed
+scripts, so make built none of them again, and the ECO's stages ran on release 1.1's own routed database. This
+record gives what each run decided. The release run of 1.2, a clean make signoff from a clean clone, has not been
+made yet.
+
+Plan
+----
+
+The frozen synthesis script on the patched copy gives 6,087 cells against 5,413 (2,241 flops against 2,116). The
+plan (build/moorea_mrs_eco/plan/plan.txt) compares 4,121 cones of the released netlist with 4,246 of the patched
+one:
+
+.. code-block:: text
+
+   new endpoints: 125
+   changed endpoints: 36
+   new registers: 125 (34 clk_core, 91 pclk)
+   copied logic cells: 635, buffers of the patched netlist left out: 60
+   logic nets of the released design reused: 34
+   cells to add: 760
+
+The 36 changed endpoints are the 25 read-data outputs that new registers now drive (the 22 tied bits and bits 9,
+16 and 24, which release 1.1 drove from one shared register), the 7 released read-data registers, apb_pslverr and
+the three ERROR bits. The 125 new registers are the busy register, the registered out_valid, the 32 count bits,
+the two BUSY and 64 count synchronizer stages and the 25 read-data registers.
+
+Gray increment
+--------------
+
+The first patch computed the next count through a binary value, with a Gray-to-binary chain of 31 XOR gates. The
+placed ECO read -1,079 ps at SS on the count's D pins (eco_placed). The patch now increments the Gray code
+directly: an even count flips bit 0 and an odd one the bit above its lowest set bit, which is found as
+count & (~count + 1). That read -240 ps placed and +25.9 ps after repair on the global-route parasitics, and the
+proof and the bench passed unchanged.
+
+Placement
+---------
+
+With every new cell at the mean of its nets' centres, the count and its logic settled about 55 um east of the
+APB pins, between the collector's strobe and the synchronizers, and the read logic spread along the way. The
+placement now holds every new cell but the registered out_valid and the busy register (8 cells with their input
+logic) west of the APB slave's easternmost register, at 34.9 um, so that the strobe is the one wire across the
+strip. The picture of the strip (runs/moorea_mrs_eco_strip.png) marks the new cells.
+
+Routing
+-------
+
+A plain detailed_route of the 858 new and re-pinned nets on the routed database took 14 minutes a pass, because
+every pass walks the whole die, and after 3,278 markers in the first pass and 1,354 in the second it stopped in
+the third:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_serializer.frame\[336\]$_SDFF_PN0_/SI does not have access point
+
+It would also have moved released nets around the markers. Routing again the 557 released nets whose M1 to M3
+wires cross a new cell did not help the first pass (3,094 markers). The route stage now holds every other net:
+its wire is set aside and the net becomes a special net with a copy of its shapes, which the router treats as
+fixed, and after the router the wire is put back as it was. A round trip of this hold on release 1.1's database
+wrote a DEF equal to the released one. With the hold a pass takes about 3 minutes, and the markers fell to 0 in
+the 16th pass. The router then stopped while writing access points:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+The same stop came in 2.5 minutes on release 1.1's database with two nets routed and the rest held. Held pins
+keep the access points of the release, which the writer no longer knows. Clearing them on the held pins before the
+router runs (dbITerm clearPrefAccessPoints) let the same two-net run finish, and so did destroying every access
+point of the block.
+
+Fill
+----
+
+The first complete route failed the final stage's placement check, with new fill over the restored fill:
+
+.. code-block:: text
+
+   FILLER_9_944 (FILLER_ASAP7_75t_L) overlaps ECO_FILLER_9_944 (FILLER_ASAP7_75t_L)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The placer's grid in the ECO session did not see the fill put back by the script, so its filler_placement filled
+the whole strip again (82,341 cells). The ECO stage now leaves the gaps beside new cells to the final stage, which
+fills them in a session of its own.
+
+Timing
+------
+
+With that fill removed by hand, the final stage of that layout read -14.6 ps of setup at SS on the count's
+increment (result_count[1] to result_count[30], fourteen AND gates) against +36.4 ps on the global-route
+parasitics, and -7.8 ps of hold at FF from u_input_queue.entry[14] to the SI pin of a new count flop, the first
+new flop of chain 5. pclk's new leaves hung on the released root buffer, which then drove 13 leaves in place of 8,
+so every pclk register arrived about 10 ps later (mean of the port registers 90.1 ps against 80.2 ps) and a
+released hold path from apb_pwdata[19] fell to -0.1 ps. Three changes followed, with the layout placed and routed
+again:
+
+- the new cells are repaired to 80 ps of setup margin and 8 ps of hold margin;
+- each chain takes its new flops, and their scan enable, through buffers of its own, so that hold repair works on
+  new nets alone (the repair may not buffer in front of a held released pin, and stops with RSZ-3006 when it
+  tries);
+- new leaves hang on a copy of their released parent buffer, beside it and driven from the parent's own input, so
+  that the released tree keeps its loads.
+
+Results
+-------
+
+(the figures of the layout of the committed scripts follow the run)
+
+What was not checked
+--------------------
+
+The release run of 1.2 from a clean clone has not been made, so neither make signoff nor --release has run on
+the ECO'd unit, and no figure here is a release figure.
