@@ -344,8 +344,9 @@ a full load must follow before functional use. In func mode scan_en must be low.
 Hand-off
 --------
 
-``make mrs_tile-handoff`` builds the tile's files under build/mrs_tile/handoff, ``make moorea_mrs-handoff`` the
-unit's under build/moorea_mrs/handoff, and ``make handoff`` both. The netlists are scan inserted, and fill and
+``make mrs_tile-handoff`` builds the tile's files under build/mrs_tile/handoff, ``make moorea_mrs_eco-handoff`` the
+files of the release 1.2 unit under build/moorea_mrs_eco/handoff, and ``make handoff`` both. ``make
+moorea_mrs-handoff`` still writes release 1.1's unit under build/moorea_mrs/handoff. The netlists are scan inserted, and fill and
 tap cells are left out of them.
 
 =========================================  ==========================================================================

@@ -254,6 +254,42 @@ picoseconds.
      - 0 (242,872 stock markers)
      - 1,248 (top cells)
      - 06620b1, runs/release_1_1.rst
+   * - moorea_mrs_eco, first patch (Gray count through binary)
+     - ECO placement
+     - -1,079.2
+     - -31,558
+     - -19.2
+     -
+     -
+     -
+     - runs/eco_1_2.rst*
+   * - moorea_mrs_eco, direct Gray increment, new cells placed freely
+     - ECO placement, repaired
+     - +25.9
+     - 0
+     - -20.0
+     -
+     -
+     -
+     - runs/eco_1_2.rst*
+   * - moorea_mrs_eco, new cells west of the APB slave, plain detailed route
+     - routing, stopped by DRT-1231 in the third pass
+     -
+     -
+     -
+     - 0
+     - 1,354
+     -
+     - runs/eco_1_2.rst*
+   * - moorea_mrs_eco, other nets held during the route, 30 ps repair margin
+     - final stage, by hand after the fill fault
+     - -14.6
+     - -20.5
+     - -7.8
+     - 0
+     - 0 (router)
+     -
+     - runs/eco_1_2.rst*
 
 Records of the runs
 -------------------

@@ -127,6 +127,10 @@ module four_state_tb;
     @(negedge pclk);
     apb_penable = 1'b1;
     do @(negedge pclk); while (apb_pready !== 1'b1);
+    if (!write && (^apb_prdata) === 1'bx) begin
+      unknown++;
+      if (unknown <= 10) $display("unknown at %0.3f ns: apb_prdata %h from address %h", $realtime, apb_prdata, address);
+    end
     @(negedge pclk);
     transfers++;
     apb_psel = 1'b0;
@@ -138,16 +142,19 @@ module four_state_tb;
     apb_pprot = 'x;
   endtask
 
-  // an access in the first pclk cycle after presetn, reads of every register and a load request
+  // An access in the first pclk cycle after presetn, reads of every register and a load request. The read
+  // data must be known too, STATUS.BUSY and RESULTS included.
   initial begin
     wait (apb_released);
     transfer(1'b0, 12'h004, 'x);
     transfer(1'b0, 12'h00c, 'x);
+    transfer(1'b0, 12'h010, 'x);
     transfer(1'b0, 12'h000, 'x);
     transfer(1'b1, 12'h000, 32'h1);
     repeat (4) @(negedge pclk);
     transfer(1'b0, 12'h004, 'x);
     transfer(1'b0, 12'h008, 'x);
+    transfer(1'b0, 12'h010, 'x);
     transfer(1'b0, 12'h100, 'x);
   end
 
@@ -157,10 +164,10 @@ module four_state_tb;
     $display("figure four_state_samples %0d", core_samples + apb_samples);
     $display("figure four_state_unknown_samples %0d", unknown);
     $display("figure four_state_apb_transfers %0d", transfers);
-    if (transfers != 7) begin
-      $display("MISS four_state: %0d of 7 apb transfers completed", transfers);
+    if (transfers != 9) begin
+      $display("MISS four_state: %0d of 9 apb transfers completed", transfers);
     end else if (unknown == 0) begin
-      $display("PASS four_state: in_ready, out_valid, apb_pready and apb_pslverr known in all %0d samples after reset",
+      $display("PASS four_state: in_ready, out_valid, apb_pready, apb_pslverr and the read data known in all %0d samples after reset",
                core_samples + apb_samples);
     end else begin
       $display("MISS four_state: %0d of %0d samples of a control output unknown after reset",
