@@ -362,13 +362,19 @@ foreach {inst domain} [lsort -stride 2 -index 0 -command {apply {{a b} {
       }
     }
     if {![dict exists $branch $released_parent]} {
+      # A root buffer's input is the clock port, whose driver would then carry two roots and delay every
+      # register of the clock, so a branch beside the root hangs on the root's output instead.
+      set source [[$released_parent findITerm A] getNet]
+      if {[llength [$source getBTerms]]} {
+        set source [[$released_parent findITerm Y] getNet]
+      }
       set copy [odb::dbInst_create $block [$released_parent getMaster] "clkbuf_eco_branch_[dict size $branch]_$domain"]
       park $copy
       set copy_net [odb::dbNet_create $block "clknet_eco_branch_[dict size $branch]_$domain"]
       $copy_net setSigType CLOCK
-      [$copy findITerm A] connect [[$released_parent findITerm A] getNet]
+      [$copy findITerm A] connect $source
       [$copy findITerm Y] connect $copy_net
-      touch [[$released_parent findITerm A] getNet]
+      touch $source
       lappend new_insts $copy
       lappend branch_buffers $copy
       dict set position $copy [center $released_parent]

@@ -118,16 +118,17 @@ def parse_function(text):
     return node
 
 
-def evaluate(node, values):
+def evaluate(node, values, mask=None):
+    mask = MASK if mask is None else mask
     kind = node[0]
     if kind == "pin":
         return values[node[1]]
     if kind == "const":
-        return MASK if node[1] else 0
+        return mask if node[1] else 0
     if kind == "not":
-        return MASK ^ evaluate(node[1], values)
-    left = evaluate(node[1], values)
-    right = evaluate(node[2], values)
+        return mask ^ evaluate(node[1], values, mask)
+    left = evaluate(node[1], values, mask)
+    right = evaluate(node[2], values, mask)
     if kind == "and":
         return left & right
     if kind == "or":
@@ -259,6 +260,62 @@ class Model:
         return endpoints, cache
 
 
+# largest number of leaves over which two cones are compared in full before a released net is reused
+EXACT_LEAVES = 22
+
+
+def support(model, net, found=None, seen=None):
+    found = set() if found is None else found
+    seen = set() if seen is None else seen
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in model.leaf:
+            found.add(model.leaf[net])
+        elif net in model.driver:
+            master, name, pins, pin, function = model.driver[net]
+            stack.extend(net_key(nets[0]) for input_pin, nets in pins.items() if input_pin != pin)
+    return found
+
+
+def cone_value(model, net, leaf_values, mask):
+    cache = {}
+    parsed = {}
+
+    def value(net):
+        if net not in cache:
+            if net in model.leaf:
+                cache[net] = leaf_values[model.leaf[net]]
+            else:
+                master, name, pins, pin, function = model.driver[net]
+                tree = parsed.setdefault(function, parse_function(function))
+                inputs = {input_pin: value(net_key(nets[0])) for input_pin, nets in pins.items() if input_pin != pin}
+                cache[net] = evaluate(tree, inputs, mask)
+        return cache[net]
+
+    return value(net)
+
+
+def equal_in_full(old_model, old_net, new_model, new_net):
+    """Both cones over every value of their leaves, where they have few enough."""
+    leaves = sorted(support(old_model, old_net) | support(new_model, new_net))
+    if len(leaves) > EXACT_LEAVES:
+        return False
+    width = 1 << len(leaves)
+    mask = (1 << width) - 1
+    leaf_values = {}
+    for index, leaf in enumerate(leaves):
+        block = (1 << (1 << index)) - 1
+        pattern = 0
+        for start in range(1 << index, width, 2 << index):
+            pattern |= block << start
+        leaf_values[leaf] = pattern
+    return cone_value(old_model, old_net, leaf_values, mask) == cone_value(new_model, new_net, leaf_values, mask)
+
+
 def random_value(generator):
     value = 0
     for index in range(4):
@@ -310,6 +367,7 @@ def main():
     cone_cells = {}
     leaf_nets = {}
     buffered = {}
+    rejected = []
     stack = [new_model.endpoints[key] for key in targets]
     new_registers = [key.split(" ", 1)[1] for key in added if key.startswith("register ")]
     for name in new_registers:
@@ -330,9 +388,13 @@ def main():
             continue
         if re.match(r"\d+'[bh]", net):
             raise SystemExit(f"plan: constant {net} in a copied cone")
-        if new_nets[net] in released:
+        # equal values on the random patterns only propose a released net; it is taken when the two cones are
+        # equal over every value of their leaves
+        if new_nets[net] in released and equal_in_full(old_model, released[new_nets[net]], new_model, net):
             leaf_nets[net] = f"net {released[new_nets[net]]}"
             continue
+        if new_nets[net] in released:
+            rejected.append((net, released[new_nets[net]]))
         master, name, pins, pin, function = new_model.driver[net]
         if master.startswith("BUF"):
             stack.append(net_key(pins["A"][0]))
@@ -395,7 +457,10 @@ def main():
                      f"({sum(1 for c in clocks.values() if c == 'clk_core')} clk_core, "
                      f"{sum(1 for c in clocks.values() if c == 'pclk')} pclk)\n")
         report.write(f"copied logic cells: {logic}, buffers of the patched netlist left out: {len(buffered)}\n")
-        report.write(f"logic nets of the released design reused: {reused}\n")
+        report.write(f"logic nets of the released design reused: {reused}, each equal over every value of its leaves\n")
+        report.write(f"released nets proposed by the random values and not equal in full: {len(rejected)}\n")
+        for net, old_net in rejected:
+            report.write(f"  not reused {old_net} for {net}\n")
         report.write(f"cells to add: {len(cone_cells)}\n")
         report.write(f"cells added at most, with buffers the layout needs: {len(cone_cells) * 3 // 2}\n")
         report.write(f"released nets routed again at most, those whose pins change and those over a new cell: "

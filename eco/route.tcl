@@ -176,12 +176,15 @@ proc release {held} {
   }
 }
 
-# A held net that the router's markers name is routed again in the next round, with the nets routed so
-# far, until no marker names a held net.
+# The router keeps its own spacing to the held shapes but does not judge every rule against them, corner
+# and end-of-line spacing among them. After each round the rules are checked over the strip with every net
+# as routed, and a held net that a marker pairs with a routed net is routed too in the next round. A marker
+# between two held nets was in the released layout already.
 set routed [dict create]
 foreach net $nets {
   dict set routed [$net getName] 1
 }
+set strip [list 0 0 [[$block getDieArea] xMax] [[[lindex [column] 0] getBBox] yMin]]
 for {set round 1} {1} {incr round} {
   set held [hold $routed]
   puts "eco: round $round routes [dict size $routed] nets and holds [llength $held]"
@@ -189,25 +192,31 @@ for {set round 1} {1} {incr round} {
   detailed_route -output_drc $markers -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   release $held
 
+  set checked $reports/eco_check_drc_$round.rpt
+  drt::check_drc -box $strip -output_file $checked
   set named {}
   set count 0
-  set handle [open $markers]
+  set handle [open $checked]
   foreach line [split [read $handle] \n] {
-    if {[regexp {^violation type:} $line]} {
-      incr count
-    }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name] && ![dict exists $routed $name]} {
-          lappend named $name
-        }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set ours 0
+    set others {}
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      if {[dict exists $routed $name]} {
+        set ours 1
+      } elseif {[[$block findNet $name] getSigType] ni {POWER GROUND}} {
+        lappend others $name
       }
     }
+    if {!$ours} continue
+    incr count
+    lappend named {*}$others
   }
   close $handle
   set named [lsort -unique $named]
-  puts "eco: round $round leaves $count markers, [llength $named] of them on held nets"
-  if {$count == 0 || [llength $named] == 0 || $round == 3} break
+  puts "eco: round $round leaves $count markers on routed nets, [llength $named] held nets in them"
+  if {[llength $named] == 0 || $round == 4} break
   foreach name $named {
     set net [$block findNet $name]
     dict set routed $name 1
@@ -216,6 +225,9 @@ for {set round 1} {1} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+if {$count} {
+  error "eco: $count markers on routed nets after $round rounds ($checked)"
 }
 file copy -force $markers $reports/eco_route_drc.rpt
 set file [open $reports/eco_nets.txt w]

@@ -103,12 +103,12 @@ figure = "cells_removed"
 min = 48
 max = 48
 
-# 1.5 times the plan's 760 cells (build/moorea_mrs_eco/plan/plan.txt)
+# 1.5 times the plan's 761 cells (build/moorea_mrs_eco/plan/plan.txt)
 [[goal]]
 figure = "cells_added"
-max = 1140
+max = 1141
 
 # the plan's bound on released nets routed again: those whose pins change and those whose wires cross a new cell
 [[goal]]
 figure = "nets_rerouted"
-max = 760
+max = 761
