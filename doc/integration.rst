@@ -13,8 +13,8 @@ build folder, and the project's own checks of the same run are logged under buil
 both levels give SIGNOFF PASS, and again with --release, and all 26 own checks pass (*Release 1.1*). Release 1.1
 has the ports, pins, outline, grid and function of release 1.0 (commit adf041d); its power and its clock latency
 differ (sections Power and Clocks). Release 1.2 is an ECO on release 1.1 that adds STATUS.BUSY, the RESULTS
-register and INFO.REVISION (section Status and results) and changes no port, pin, port budget or arithmetic. Its
-sign-off run has not been made yet, and every layout figure in this manual is release 1.1's.
+register and INFO.REVISION (section Status and results) and changes no port, pin, port budget or arithmetic. The
+ECO'd unit is not signed off yet, and every layout figure in this manual is release 1.1's.
 
 Outline
 -------

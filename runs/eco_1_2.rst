@@ -107,6 +107,37 @@ again:
 - new leaves hang on a copy of their released parent buffer, beside it and driven from the parent's own input, so
   that the released tree keeps its loads.
 
+Equivalence and rules
+---------------------
+
+The layout routed with the other nets held was taken through the final stage and judged by the sign-off checks
+that need no timing (signoff run signoff/moorea_mrs_eco.toml --only gatesim,size,equiv,rtl,structure,
+crossings,frozen,placement,macros,grid,routing,antenna,drc,lvs,goals, out folder build/signoff/eco_layout_try).
+Placement, size, structure, crossings, frozen, grid, macros and LVS passed. Three checks failed:
+
+.. code-block:: text
+
+   FAIL  equiv   fail registers: 1 of 2241 registers' next states differ from the synthesised netlist: u_apb_slave.error_cause[1]
+   FAIL  rtl     fail registers: 2 of 2237 registers' next states differ from the RTL: apb_prdata[5], u_apb_slave.error_cause
+   FAIL  gatesim fail final/test=protocol: ... STATUS.ERROR reads 0, expected 2
+
+The plan had taken the released net _4848_ for the patched netlist's _4795_. The two agreed on all 262,144 random
+patterns of the plan and, simulated again on another seed, differed on 1 of 262,144. A random match now only
+proposes a released net, which is taken when both cones are equal over every value of their leaves (at most 22
+leaves). 33 of the 34 proposed nets pass, and _4848_ does not, so the plan copies one more cell (761).
+
+The routing check found 83 rule violations, which the router had not counted:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M2: 16   fail rules/Corner_Spacing/M3: 54   fail rules/Corner_Spacing/M4: 1
+   fail rules/Lef58EolKeepOut/M4: 9   fail rules/Lef58SpacingEndOfLine/M4: 3
+
+80 of them pair a routed net with a held one, and the other 3 pair two held nets. The router keeps its spacing
+to the held shapes but does not judge corner and end-of-line spacing against them. The route stage now checks the
+rules over the strip after each round (drt::check_drc, 83 s on that layout, which found 130 markers of all kinds)
+and routes in the next round every held net that a marker pairs with a routed net.
+
 Results
 -------
 
