@@ -1046,8 +1046,8 @@ and tiles.
      - The nets that the ECO creates or gives other pins are routed, and so are the released nets whose wires
        on M1 to M3 cross a new cell, whose pins they would block. Every other net keeps its wire. While the
        router works that wire is set aside and the net is held as a special net with a copy of its shapes, so
-       that the router can neither move it nor rip it up. A held net that the router's markers name is routed
-       again in a second round.
+       that the router can neither move it nor rip it up. The rules are then checked over the strip with every
+       net as routed, and the markers on routed nets are reported with the held nets in them.
    * - final
      - The release flow's final stage and GDS script, unchanged, on the ECO's database.
 

@@ -135,16 +135,62 @@ The routing check found 83 rule violations, which the router had not counted:
 
 80 of them pair a routed net with a held one, and the other 3 pair two held nets. The router keeps its spacing
 to the held shapes but does not judge corner and end-of-line spacing against them. The route stage now checks the
-rules over the strip after each round (drt::check_drc, 83 s on that layout, which found 130 markers of all kinds)
-and routes in the next round every held net that a marker pairs with a routed net.
+rules over the strip after the router (drt::check_drc, 83 s on that layout, which found 130 markers of all
+kinds). On the layout of the corrected plan the check found 39 markers in the strip, all in the ECO's area: 4
+corner spacing, 24 end-of-line keep-out, 3 end-of-line spacing, 3 metal spacing and 5 minimum width, most on
+new nets. Routing the held nets of those markers again in a second round stopped the router in the same session:
+
+.. code-block:: text
+
+   [ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker.
+
+So the stage now routes one round and reports the markers, and the second round, in a session of its own, is the
+next step. Until then the ECO'd layout carries those markers, and sign-off's routing check is expected to fail on
+them.
 
 Results
 -------
 
-(the figures of the layout of the committed scripts follow the run)
+No layout of the scripts as they stand at this commit has been built to the end. The last complete layout, the
+one judged in build/signoff/eco_layout_try, came from the plan before its correction and the route without the
+rule check. Its final stage read:
+
+.. code-block:: text
+
+   6_final: setup 20.1 ps (tns 0.0) at slow, hold -3.5 ps (tns -14.2) at fast
+   pclk: 73 port registers, mean 96.5 ps, farthest 4.0 ps from the mean
+
+The hold miss is the released path from apb_pwdata[19] to push_data[19], whose capture clock came later with the
+port driving two pclk roots; the new leaves now hang on the root's output instead. On that layout the frozen
+check passed (48 removed cells, as listed; none moved) with 793 cells added, and the ECO's own report gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Plan
+     - Layout
+   * - cells added
+     - 760 (761 after the correction)
+     - 793
+   * - cells removed (22 tie cells, 3 buffers, 23 logic cells)
+     - 48
+     - 48
+   * - nets routed: created or given other pins, and released nets over new cells
+     - at most 761 released nets
+     - 876 and 576
+   * - new registers on released leaves and on new leaves (placement of the corrected plan)
+     -
+     - 50 and 75, on 4 new pclk and 3 new clk_core leaves under two new branch buffers
 
 What was not checked
 --------------------
 
 The release run of 1.2 from a clean clone has not been made, so neither make signoff nor --release has run on
-the ECO'd unit, and no figure here is a release figure.
+the ECO'd unit, and no figure here is a release figure. On the ECO's layouts, timing, clocks, electrical, power,
+IR drop and DRC were not judged by sign-off, and none of the project's own scripts ran (flat timing, stack skew,
+scan shift, cell mix, channel nets, pin order); the four-state run and the latency, throughput, bench, coverage
+and mutants checks ran on the patched RTL only. The corrected plan has not yet been through equiv, and the
+routing markers of the corrected layout stand (section Equivalence and rules). The top's power and IR drop with
+every tile at the largest tile's power were not measured for the ECO'd unit.
