@@ -1054,5 +1054,5 @@ and tiles.
 The sign-off configuration of release 1.2, signoff/moorea_mrs_eco.toml, includes the same limits as release 1.1's.
 Its frozen check compares the final database with release 1.1's and keeps the pins, the pin order, the outline and
 the placement, so that no released cell moves. Its goals hold the moved cells to none, the removed cells to the
-number that the ECO reports and lists, the added cells to 1.5 times the plan and the released nets routed again to
-the plan's bound.
+number that the ECO reports and lists, the added cells to 1.5 times the plan and the routed nets to the plan's
+bound.

@@ -20,7 +20,7 @@ foreach inst [[[$start getChip] getBlock] getInsts] {
 }
 set marked 0
 foreach name $names {
-  if {[dict exists $released $name] || [string match FILLER* [[$block findInst $name] getMaster] getName]]} continue
+  if {[dict exists $released $name] || [string match FILLER* [[[$block findInst $name] getMaster] getName]]} continue
   gui::highlight_inst $name 0
   incr marked
 }

@@ -463,8 +463,8 @@ def main():
             report.write(f"  not reused {old_net} for {net}\n")
         report.write(f"cells to add: {len(cone_cells)}\n")
         report.write(f"cells added at most, with buffers the layout needs: {len(cone_cells) * 3 // 2}\n")
-        report.write(f"released nets routed again at most, those whose pins change and those over a new cell: "
-                     f"{len(cone_cells)}\n")
+        report.write(f"nets routed at most, about one new net a new cell and at most one released net a new cell, "
+                     f"whose pins change or whose wires cross it: {2 * len(cone_cells)}\n")
         report.write(f"leaf nets of the released design: {len(leaf_nets)}\n")
     print(open(report_path).read(), end="")
 

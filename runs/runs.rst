@@ -290,6 +290,15 @@ picoseconds.
      - 0 (router)
      -
      - runs/eco_1_2.rst*
+   * - moorea_mrs_eco, corrected plan, 80 ps repair margin, clock branches, one held round
+     - final stage and GDS; equiv, rtl, frozen PASS, routing open (76 violations)
+     - +31.9
+     - 0
+     - +2.6
+     - 0
+     - 0 (router), 76 (sign-off routing)
+     - 1,358 (top cells)
+     - runs/eco_1_2.rst*
 
 Records of the runs
 -------------------

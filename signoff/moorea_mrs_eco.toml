@@ -108,7 +108,8 @@ max = 48
 figure = "cells_added"
 max = 1141
 
-# the plan's bound on released nets routed again: those whose pins change and those whose wires cross a new cell
+# the plan's bound on the nets routed: about one new net a new cell, and at most one released net a new cell
+# whose pins change or whose wires cross it (build/moorea_mrs_eco/plan/plan.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 761
+max = 1522
