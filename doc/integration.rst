@@ -208,7 +208,8 @@ The worst clock-pin slew at TT is 34.5 ps at the top and 42.4 ps in the tile, ag
 pclk is asynchronous to clk_core. Every crossing passes a two-stage synchronizer, and the constraints bound each
 crossing path by one clk_core period (set_max_delay -ignore_clock_latency 889 ps) with no hold check. The chip
 must not time the two clocks against each other. The pclk period must be more than three clk_core periods, so
-that a push after a core reset always finds the core ready (specification, section Clock crossings).
+that a push after a core reset always finds the core ready (specification, section Clock crossings). pclk may
+stop between APB transfers while presetn is high.
 
 Resets
 ------
@@ -247,7 +248,9 @@ Step  Access                                              Completes
                                                           cycles after it.
 3     write CFG_DATA (0x008) 720 times, image word 0      with OKAY once the core has pushed the word. The first
       first                                               write waits for the stack to drain, at most about 460
-                                                          clk_core cycles.
+                                                          clk_core cycles. Each later write takes at most 11
+                                                          pclk cycles (55 ns) in func mode (*MOOREA-MRS
+                                                          interface*, section Registers).
 4     write CTRL = 0x00000000                             with OKAY
 5     read STATUS until bit 0, LOADED, is 1               in_ready then rises and coefficients can be sent
 ====  ==================================================  ============================================================
@@ -279,7 +282,8 @@ The two tile figures come from the tile bench, which make signoff runs before th
 (build/tb/runs/tile.log under the run's build folder).
 
 The latency is 40 + 16·(13 + L) cycles with the L = 10 stages of the multiply-add (specification, section
-Latency). A coefficient that waits behind others in the four-entry queue takes longer.
+Latency). A coefficient that waits behind others in the four-entry queue takes longer. Its frame enters tile 1
+FRAME_CYCLES cycles after the one before it, so its out_valid follows the previous one by FRAME_CYCLES cycles.
 
 Status and results
 ~~~~~~~~~~~~~~~~~~

@@ -369,7 +369,8 @@ A transfer takes place at a rising clk_core edge at which in_valid and in_ready 
 in_tag are sampled at that edge. in_ready comes from a register and never depends on in_valid in the same cycle.
 The unit sets no rule on in_valid, which may rise and fall in any cycle, and in_data and in_tag matter only at a
 transfer. in_ready is high while an entry of the four-entry queue is free, the core is out of reset, the
-constants are loaded and the core is not in the load state.
+constants are loaded and the core is not in the load state. The serializer holds the coefficient that it sends,
+so from empty the unit takes five coefficients back to back.
 
 Output
 ------
@@ -414,9 +415,11 @@ APB slave
 ---------
 
 The slave follows APB4 with a 12-bit byte address on word boundaries, and apb_pprot is ignored. The outputs are
-registered, so every transfer takes at least the setup cycle and one access cycle. apb_pready is high only in the
-last cycle of a transfer, and apb_pslverr is high only in that cycle of a failed transfer. apb_prdata is defined
-in the last cycle of a read and is 0 for a failed one. apb_pstrb is ignored on reads.
+registered, so every transfer takes at least the setup cycle and one access cycle. Outside a reset of the pclk
+side, every transfer other than a CFG_DATA write passed to the core completes in its first access cycle.
+apb_pready is high only in the last cycle of a transfer, and apb_pslverr is high only in that cycle of a failed
+transfer. apb_prdata is defined in the last cycle of a read and is 0 for a failed one. apb_pstrb is ignored on
+reads.
 
 Registers
 ---------
@@ -558,7 +561,29 @@ A write to CFG_DATA with apb_pstrb = 4'hF is decided in this order. It ends with
 is set, and then with ERROR 2 if CTRL.LOAD is 0. Otherwise the word is passed to the core and the transfer waits,
 with apb_pready low, until the core has taken it. It ends with OKAY when the core has pushed the word, with ERROR 4
 when the core refuses it at the full count, and with ERROR 3 when the pclk side sees the core in reset before the
-acknowledge.
+acknowledge. With STATUS.ACCEPTING set, a push takes at most 9 pclk cycles plus 9 clk_core cycles plus 4 × 889 ps
+from the first cycle of the transfer to its completion, 56.6 ns in func mode. The transfer begins and ends at pclk
+edges, so in func mode that is at most 11 pclk cycles (55 ns).
+
+The request to the core and its acknowledge each pass a two-stage synchronizer, like the status (section Order of
+events), and the constraints bound each path from its register to the first stage to 889 ps. The slave registers
+the word at the end of the setup cycle and raises the request one pclk edge later, if its acknowledge synchronizer
+reads low. The core's first stage can resolve to the old value at the first clk_core edge after the request
+arrives, and the second stage holds the new value two edges later. The core takes the word at the next edge and
+raises the acknowledge one edge after the take, at most 5 clk_core cycles plus 889 ps after the request rises.
+The acknowledge reaches the second stage of its pclk synchronizer at most 3 pclk cycles plus 889 ps after that.
+The slave acts on it at the next edge, and one edge later it reads the verdict, drops the request and raises
+apb_pready. The transfer completes at the edge after that, at most 6 pclk cycles plus 5 clk_core cycles plus
+2 × 889 ps after the request rises. A push whose previous acknowledge has already fallen raises its request
+2 pclk cycles after the transfer begins and takes at most 8 pclk cycles plus 5 clk_core cycles plus 2 × 889 ps
+(46.2 ns, so at most 9 pclk cycles, in func mode).
+
+Otherwise the request waits for the previous push's acknowledge to fall. The previous request falls one pclk cycle
+before the previous transfer completes. The core sees the fall in the same way and drops the acknowledge at the
+edge after its second stage reads low, at most 4 clk_core cycles plus 889 ps after the request falls. The fall
+reaches the second stage on the pclk side at most 3 pclk cycles plus 889 ps after that, and the slave raises the
+new request at the next edge. A transfer that begins as the previous one completes therefore raises its request
+at most 3 pclk cycles plus 4 clk_core cycles plus 2 × 889 ps after it begins, which gives the longest time above.
 
 Order of events
 ---------------
@@ -571,7 +596,8 @@ registered at the first pclk edge of the transfer, which completes one edge late
 change made more than 4 pclk cycles plus 889 ps (20.9 ns in func mode) before the read completes, and may or may
 not show a later change. It never shows a change made less than 3 pclk cycles before it completes, because the
 first stage samples its input no later than two pclk edges before the edge that registers the read data. This is
-the status window.
+the status window. The window counts pclk edges, so a read just after pclk restarts can show a value from before
+the stop.
 
 BUSY and RESULTS lag the events that they report by their clk_core registers. The busy register is 1 from the
 clk_core edge after a coefficient is accepted, and 0 from the edge after out_valid rises for the last result
@@ -632,7 +658,8 @@ The outcome is as follows wherever requests meet on one register or resource.
        seen the write.
    * - APB access while the pclk side is in reset
      - apb_pready stays low, no transfer completes and no register is written. A transfer in progress when
-       presetn falls may still complete before the reset takes effect.
+       presetn falls may still complete before the reset takes effect. A CTRL write in progress when presetn
+       falls may take effect even if it does not complete.
    * - APB access in the first cycle after presetn
      - served as usual from the reset values (CTRL 0, ERROR 0). STATUS shows BUSY = 1, and within the status
        window STATUS and RESULTS can show the other synchronizers' reset values (LOADED 0, ACCEPTING 0,
@@ -666,4 +693,5 @@ Releases 1.0 and 1.1 have no BUSY, RESULTS or REVISION. In them STATUS bit 3 rea
 mapped (an access ends with PSLVERR and ERROR 1, and a read returns 0), and INFO bits 31:28 read 0, so INFO reads
 0x010102D0 (0x010202D0 with LANES = 2). Their interface gave the status window as 3 pclk cycles, which is too
 short for the same synchronizers and read path. The status window of section Order of events is the corrected
-figure and applies to releases 1.0 and 1.1 as well.
+figure and applies to releases 1.0 and 1.1 as well. In releases 1.0 and 1.1 a push completes one pclk cycle
+sooner, because the slave reads the verdict in the cycle in which it first sees the acknowledge.

@@ -359,7 +359,8 @@ Control word
      - C = Y in written slots
    * - 22
      - ret
-     - the tile drives its words 0 to 4 onto the return path
+     - the tile drives its words 0 to 4 onto the return path. It is set in tile 16 alone, and an image with ret in
+       another tile is not supported.
    * - 31:23
      -
      - zero
@@ -878,7 +879,9 @@ Latency
 ~~~~~~~
 
 Latency is counted from the input handshake (the clk_core edge at which in_valid and in_ready are both high) to
-out_valid, for a coefficient that does not wait behind an earlier one.
+the clk_core edge at which out_valid rises, for a coefficient that does not wait behind an earlier one. The frame
+of a coefficient that waits enters tile 1 FRAME_CYCLES cycles after the one before it, so its out_valid follows
+the previous one by FRAME_CYCLES cycles.
 
 .. list-table::
    :header-rows: 1

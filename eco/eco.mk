@@ -2,7 +2,7 @@
 # copy of the frozen RTL and testbench under build/eco, and the committed rtl/ and tb/ stay as released.
 ECO := build/eco
 ECO_RTL := $(ECO)/rtl/mrs_pkg.sv $(filter-out $(ECO)/rtl/mrs_pkg.sv,$(sort $(patsubst rtl/%,$(ECO)/rtl/%,$(wildcard rtl/*.sv)) $(ECO)/rtl/mrs_core_status.sv))
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch eco/verdict.patch $(wildcard eco/tb.patch)
 
 .PHONY: eco-source eco-bench eco-bench-one
 

@@ -43,8 +43,13 @@ reason = "push request and load level, each into a two-stage synchronizer in clk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["push_ack*", "push_error*", "core_loaded*", "core_accepting*"]
-reason = "push acknowledge, push error and core status, each into a two-stage synchronizer in pclk"
+from = ["push_ack*", "core_loaded*", "core_accepting*"]
+reason = "push acknowledge and core status, each into a two-stage synchronizer in pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["push_error*"]
+reason = "the push verdict enters its own two-stage synchronizer in pclk and reconverges with the acknowledge in the APB slave; it is set at the clk_core edge that takes the request and holds while the request is high, and the acknowledge rises one clk_core edge later, so under the 889 ps bound the verdict reaches its first stage no later than the acknowledge; the slave reads it one pclk cycle after it first sees the acknowledge, when its first stage has sampled a value stable for a whole pclk period (make eco-verdict models the verdict's first stage resolving one pclk edge late)"
 
 [[crossing]]
 scheme = "synchroniser"
