@@ -29,12 +29,15 @@ signoff_step() {
   [[ $verdict == "SIGNOFF PASS" || $verdict == "SIGNOFF OPEN" || $verdict == "SIGNOFF PARTIAL" ]]
 }
 
-# function: model, unit benches, the count's proof, sign-off's bench and mutants on the ECO'd unit (8 cores)
+# function: model, unit benches, the count's proof, the verdict check and its self-test, sign-off's bench and
+# mutants on the ECO'd unit (8 cores)
 function_group() {
   step model make model
   step unit_madd make test-madd
   step unit_tile make test-tile
   step eco_proof make eco-proof
+  step eco_verdict make eco-verdict
+  step eco_verdict_selftest make eco-verdict-selftest
   step signoff_top_function signoff_step "$logs/signoff_top_function" signoff/moorea_mrs_eco.toml \
     --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/moorea_mrs_eco
   step signoff_tile_function signoff_step "$logs/signoff_tile_function" signoff/mrs_tile.toml \
@@ -66,7 +69,7 @@ cat "$logs/function_group.out" "$logs/implementation_group.out"
 
 passed=$(cat "$logs"/*.result | grep -c '^PASS')
 failed=$(cat "$logs"/*.result | grep -c '^FAIL')
-expected=13
+expected=15
 if ((passed + failed != expected)); then
   echo "FAIL only $((passed + failed)) of $expected steps reported a result"
   failed=$((failed + expected - passed - failed))

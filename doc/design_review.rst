@@ -235,3 +235,39 @@ architecture plan, the job plan and the release 1.1 design and documents. Each f
 The review also noted that about 88 new pclk sinks join the 61 on eight leaves, for which the job allows new leaf
 buffers within the clock stage's slew bound, and that the top's final stage places only fill cells, so the ECO
 takes out no decap.
+
+Two more faults were found in release 1.1 during the job, after the review round. Their fixes are part of release
+1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E6
+     - The push verdict and its acknowledge cross in separate synchronizers, set one clk_core edge apart, with
+       only the 889 ps bound on each path. Where the verdict's path takes the whole bound, both reach their first
+       stages at one pclk edge and resolve on their own. A refused 721st push then ends with OKAY, and the first
+       push of a later load with ERROR 4, so a driver that writes the word again shifts the image by one word.
+     - serious
+     - The APB slave reads the verdict one pclk cycle after it first sees the acknowledge (specification,
+       section Clock crossings). The crossing entry of the ECO configuration states the reconvergence.
+     - make eco-verdict (the bench's protocol run with the verdict's first stage resolving one pclk edge late)
+       and its self-test, which sees the same runs fail without the fix
+     - fix in the design, covered at the release 1.2 run
+   * - E7
+     - The flat timing script read the kit's SEQ Liberty as installed in shift mode. Its clock gate arcs carry
+       the condition (ENA) + (!ENA * SE), which OpenSTA disables with scan_en held at 1, so the registers
+       behind clock gates had no clock and their shift paths no check. The script had no check of unconstrained
+       endpoints and passed on the ungated registers alone.
+     - serious
+     - Shift sessions read a copy of the SEQ files without that condition, as the hand-off read-back does, and
+       every session fails on an unclocked register or an unconstrained endpoint.
+     - the flat timing sessions of make signoff and selftest-flat-timing-shift, which sees the check fail with
+       the SEQ files as installed
+     - fix in the tests, covered at the release 1.2 run

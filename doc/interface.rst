@@ -560,8 +560,8 @@ code of its cause, is kept through successful transfers and reads, and is cleare
 A write to CFG_DATA with apb_pstrb = 4'hF is decided in this order. It ends with ERROR 3 if STATUS.CORE_IN_RESET
 is set, and then with ERROR 2 if CTRL.LOAD is 0. Otherwise the word is passed to the core and the transfer waits,
 with apb_pready low, until the core has taken it. It ends with OKAY when the core has pushed the word, with ERROR 4
-when the core refuses it at the full count, and with ERROR 3 when the pclk side sees the core in reset before the
-acknowledge. With STATUS.ACCEPTING set, a push takes at most 9 pclk cycles plus 9 clk_core cycles plus 4 × 889 ps
+when the core refuses it at the full count, and with ERROR 3 when the pclk side sees the core in reset before it
+reads the verdict. With STATUS.ACCEPTING set, a push takes at most 9 pclk cycles plus 9 clk_core cycles plus 4 × 889 ps
 from the first cycle of the transfer to its completion, 56.6 ns in func mode. The transfer begins and ends at pclk
 edges, so in func mode that is at most 11 pclk cycles (55 ns).
 
@@ -617,12 +617,13 @@ The outcome is as follows wherever requests meet on one register or resource.
      - Outcome
    * - push while rst_n is low and STATUS.CORE_IN_RESET already set
      - PSLVERR, ERROR 3. The chain is unchanged.
-   * - rst_n falls after the push request is raised and before the pclk side sees the acknowledge
+   * - rst_n falls after the push request is raised and before the pclk side reads the verdict, one pclk cycle
+       after it sees the acknowledge
      - PSLVERR, ERROR 3, when the pclk side sees the core in reset. The word may or may not have entered the
        chain. It is never pushed twice, and the loaded flag is cleared, so the whole image must be pushed again.
-   * - rst_n falls after the pclk side has seen the acknowledge
+   * - rst_n falls after the pclk side has read the verdict
      - OKAY, the word was pushed. rst_n then clears the loaded flag.
-   * - acknowledge and core reset seen in the same pclk cycle
+   * - core reset seen in the pclk cycle in which the acknowledge is first seen or the verdict is read
      - PSLVERR, ERROR 3
    * - push just after rst_n rises
      - PSLVERR, ERROR 3, while STATUS.CORE_IN_RESET still shows the reset. A later push waits until the core is in the load
@@ -694,4 +695,7 @@ mapped (an access ends with PSLVERR and ERROR 1, and a read returns 0), and INFO
 0x010102D0 (0x010202D0 with LANES = 2). Their interface gave the status window as 3 pclk cycles, which is too
 short for the same synchronizers and read path. The status window of section Order of events is the corrected
 figure and applies to releases 1.0 and 1.1 as well. In releases 1.0 and 1.1 a push completes one pclk cycle
-sooner, because the slave reads the verdict in the cycle in which it first sees the acknowledge.
+sooner, because the slave reads the verdict in the cycle in which it first sees the acknowledge. The verdict's
+first stage can resolve one pclk edge after the acknowledge's, so in those releases a push refused at the full
+count can end with OKAY, and the first push of a later load with PSLVERR and ERROR 4 although the word was pushed
+(*MOOREA-MRS specification*, section Clock crossings).

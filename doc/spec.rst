@@ -535,7 +535,8 @@ synchronized qualifier, except the result count, which crosses in Gray code.
      - four-phase request, with the word held from before the request rises until the acknowledge is seen
    * - push acknowledge, verdict
      - clk_core to pclk
-     - four-phase acknowledge, with the verdict (pushed or refused at the full count) held with it
+     - four-phase acknowledge, with the verdict (pushed or refused at the full count) in a synchronizer of its
+       own, read one pclk cycle after the acknowledge is seen
    * - loaded flag, ACCEPTING
      - clk_core to pclk
      - levels, reset value 0
@@ -554,6 +555,16 @@ request only after it has sampled the request low since its own reset ended, so 
 the asserted value while the core is in reset. The pclk side raises a request only after it has seen the
 acknowledge low, so its acknowledge synchronizer holds the asserted value while the pclk side is in reset. The
 pclk side ends a pending push with PSLVERR as soon as it sees the core in reset, and drops the request.
+
+The verdict and the acknowledge pass separate synchronizers and reconverge in the APB slave. The core sets the
+verdict at the edge at which it takes the request and raises the acknowledge one clk_core edge later, and the
+verdict holds while the request is high. Under the 889 ps bound the verdict reaches its first stage no later than
+the acknowledge reaches its own, but both can arrive within one setup window, so the verdict's first stage may
+resolve one pclk edge after the acknowledge's. The slave therefore reads the verdict one pclk cycle after it first
+sees the acknowledge, when the verdict's first stage has sampled a value that was stable for almost a pclk period.
+Releases 1.0 and 1.1 read the verdict in the cycle in which they first see the acknowledge, so where the verdict's
+path takes close to the whole bound, a push refused at the full count can end with OKAY, and the first push of a
+later load with ERROR 4.
 
 The pclk side can raise a new request no earlier than two pclk cycles (10 ns) after rst_n rises, because its own
 synchronizer must first see rst_n high. The core has left reset and sampled the request low by about six clk_core

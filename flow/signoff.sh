@@ -49,6 +49,8 @@ step top_signoff signoff_level signoff/moorea_mrs_eco.toml build/signoff/moorea_
 # the tile bench prints the tile's own latency figures, which the latency scripts read
 step tile_bench make test-tile
 step eco_proof make eco-proof
+step eco_verdict make eco-verdict
+step eco_verdict_selftest make eco-verdict-selftest
 step own_checks make eco-own-checks SCRIPTS_THREADS="${SCRIPTS_THREADS:-8}"
 step handoff_readback make handoff-readback HANDOFF_THREADS="${SCRIPTS_THREADS:-8}"
 step handoff_selftest make handoff-selftest HANDOFF_THREADS="${SCRIPTS_THREADS:-8}"
