@@ -74,6 +74,46 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Every register must have a clock and every endpoint a check. OpenSTA lists an endpoint that only a
+# set_max_delay times, such as a synchronizer's first stage, as unconstrained, so such an endpoint counts
+# as open only when it has no finite setup slack.
+proc listed {flag} {
+  sta::redirect_string_begin
+  check_setup -verbose $flag
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split [string trimright $text] \n] {
+    if {[regexp {^  (\S+)$} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+set unclocked [listed -no_clock]
+puts "figure flat_timing_${session}_unclocked [llength $unclocked]"
+if {[llength $unclocked]} {
+  miss "[llength $unclocked] unclocked register pins, first [lindex $unclocked 0]"
+}
+set open {}
+set bounded 0
+foreach name [listed -unconstrained_endpoints] {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  set slack [get_property $object slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    lappend open $name
+  } else {
+    incr bounded
+  }
+}
+puts "figure flat_timing_${session}_unconstrained [llength $open]"
+puts "note flat_timing_$session: $bounded endpoints timed by a set_max_delay alone"
+if {[llength $open]} {
+  miss "[llength $open] unconstrained endpoints, first [lindex $open 0]"
+}
+
 # drivers without parasitics, of which those with no load (dummy clock loads, unused inputs) do not count
 proc loaded {name} {
   set pin [get_pins -quiet $name]
@@ -129,16 +169,22 @@ proc worst {pins side} {
 }
 
 # each channel north and south, and the nets between the strip and tile 1, in the functional mode; in
-# shift the data pins are held by case analysis and only the scan chains cross
+# shift the data pins are held by case analysis and only the scan chains cross, northward
 set groups {}
-if {$mode eq "func"} {
 set strip [lindex $tiles 0]
-lappend groups [list "strip to $strip" [get_pins $strip/s_* -filter "direction == input && name !~ s_scan_en"]]
-lappend groups [list "$strip to strip" [get_pins $strip/s_* -filter "direction == output"]]
-foreach south [lrange $tiles 0 end-1] north [lrange $tiles 1 end] {
-  lappend groups [list "$south to $north" [get_pins $south/n_* -filter "direction == output && name !~ n_scan_en"]]
-  lappend groups [list "$north to $south" [get_pins $north/s_* -filter "direction == output"]]
-}
+if {$mode eq "func"} {
+  lappend groups [list "strip to $strip" [get_pins $strip/s_* -filter "direction == input && name !~ s_scan_en"]]
+  lappend groups [list "$strip to strip" [get_pins $strip/s_* -filter "direction == output"]]
+  foreach south [lrange $tiles 0 end-1] north [lrange $tiles 1 end] {
+    lappend groups [list "$south to $north" [get_pins $south/n_* -filter "direction == output && name !~ n_scan_en"]]
+    lappend groups [list "$north to $south" [get_pins $north/s_* -filter "direction == output"]]
+  }
+} else {
+  lappend groups [list "strip to $strip" [get_pins $strip/s_scan_in*]]
+  foreach south [lrange $tiles 0 end-1] north [lrange $tiles 1 end] {
+    lappend groups [list "$south to $north" [get_pins $south/n_scan_out*]]
+  }
+  lappend groups [list "[lindex $tiles end] to strip" [get_pins [lindex $tiles end]/n_scan_out*]]
 }
 
 set report [open $output/channels.txt w]
@@ -253,9 +299,6 @@ if {[llength $misses]} {
   puts "MISS flat_timing_$session: [join $misses {; }]"
   exit 1
 }
-if {$mode eq "func"} {
-  puts [format "PASS flat_timing_%s: every path setup %.1f ps, hold %.1f ps; channels setup %.1f ps, hold %.1f ps over 15 channels and the strip" \
-    $session $all_worst(setup) $all_worst(hold) $worst_setup $worst_hold]
-} else {
-  puts [format "PASS flat_timing_%s: every path setup %.1f ps, hold %.1f ps" $session $all_worst(setup) $all_worst(hold)]
-}
+set crossing [expr {$mode eq "func" ? "channels" : "scan chains across the channels"}]
+puts [format "PASS flat_timing_%s: every path setup %.1f ps, hold %.1f ps; %s setup %.1f ps, hold %.1f ps over 15 channels and the strip" \
+  $session $all_worst(setup) $all_worst(hold) $crossing $worst_setup $worst_hold]

@@ -7,6 +7,8 @@ import sys
 
 import klayout.db as db
 
+import ungated_liberty
+
 parser = argparse.ArgumentParser()
 parser.add_argument("top", choices=["moorea_mrs", "mrs_tile"])
 parser.add_argument("--views", help="the hand-off folder, by default build/TOP/handoff")
@@ -172,23 +174,14 @@ for corner in corners:
 print(f"note views: LEF {lef_size[0]:g} x {lef_size[1]:g} um with {len(lef_pins)} pins, Liberty at {' '.join(corners)}")
 
 
-# In the kit's Liberty the clock gate's CLK to GCLK arcs carry the condition (ENA) + (!ENA * SE), and OpenSTA
-# disables such an arc when SE is held constant, as scan_en is in shift mode, which leaves every register behind
-# a clock gate without a clock. The shift sessions therefore read a copy of the SEQ files without that condition.
-UNGATED = 'when : "(ENA) + (!ENA * SE)";'
-
-
+# shift sessions read the SEQ files without the clock gate's arc condition (scripts/ungated_liberty.py)
 def ungated_copy(path):
     copy = os.path.join(output, "liberty", os.path.basename(path))
     os.makedirs(os.path.dirname(copy), exist_ok=True)
-    with open(path) as source:
-        lines = source.readlines()
-    kept = [line for line in lines if line.strip() != UNGATED]
-    if len(kept) == len(lines):
-        problem(f"{path} has no clock gate arc with the condition {UNGATED}")
-    with open(copy, "w") as target:
-        target.writelines(kept)
-    return copy, len(lines) - len(kept)
+    removed = ungated_liberty.ungated_copy(path, copy)
+    if removed == 0:
+        problem(f"{path} has no clock gate arc with the condition {ungated_liberty.CONDITION}")
+    return copy, removed
 
 
 # kit Liberty of every flavour at one corner

@@ -58,6 +58,15 @@ scripts_liberty = $(foreach vt,LVT RVT SLVT,$(addprefix $(SCRIPTS_LIB_DIR)/asap7
   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
 
+# Shift sessions read the SEQ files without the clock gate's arc condition, which OpenSTA would take with
+# scan_en held at 1 to disable the gate's clock (scripts/ungated_liberty.py).
+SCRIPTS_UNGATED := $(SCRIPTS_BUILD)/liberty
+scripts_liberty_shift = $(foreach file,$(call scripts_liberty,$(1)),\
+  $(if $(findstring _SEQ_,$(file)),$(SCRIPTS_UNGATED)/$(notdir $(file)),$(file)))
+$(SCRIPTS_UNGATED)/%.lib: $(SCRIPTS_LIB_DIR)/%.lib scripts/ungated_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/ungated_liberty.py $< $@
+
 # runs each named check target and prints the count
 define scripts_group
 	@passed=0; failed=0; \
@@ -73,7 +82,7 @@ SCRIPTS_TILE_CHECKS := scripts-scan-shift-tile scripts-cell-mix-tile scripts-til
 SCRIPTS_TOP_CHECKS := scripts-four-state scripts-scan-shift-top scripts-flat-timing-SS-func scripts-flat-timing-FF-func \
   scripts-flat-timing-SS-shift scripts-flat-timing-FF-shift \
   scripts-stack-skew scripts-cell-mix-top scripts-channel-nets scripts-pin-order scripts-latency-total
-SCRIPTS_SELFTESTS := selftest-scan-shift selftest-four-state selftest-flat-timing selftest-flat-timing-inside selftest-stack-skew \
+SCRIPTS_SELFTESTS := selftest-scan-shift selftest-four-state selftest-flat-timing selftest-flat-timing-inside selftest-flat-timing-shift selftest-stack-skew \
   selftest-cell-mix selftest-tile-utilization selftest-channel-nets selftest-pin-order selftest-latency
 
 .PHONY: $(SCRIPTS_TILE_CHECKS) $(SCRIPTS_TOP_CHECKS) $(SCRIPTS_SELFTESTS)
@@ -136,15 +145,18 @@ scripts-four-state:
 	@$(SCRIPTS_CHECK) four_state $(SCRIPTS_LOGS)/four_state.log \
 	  $(call scripts_four_state,$(SCRIPTS_RTL),$(SCRIPTS_BUILD)/four_state)
 
-# flat timing of the stack, one corner and one mode a session: corner, output, top netlist, mode, tile netlist
-scripts_flat_timing = env SCRIPTS_CORNER=$(1) SCRIPTS_MODE=$(4) SCRIPTS_LIBERTY="$(call scripts_liberty,$(1))" \
+# flat timing of the stack, one corner and one mode a session: corner, output, top netlist, mode, tile netlist,
+# and Liberty in place of the mode's own
+scripts_flat_timing = env SCRIPTS_CORNER=$(1) SCRIPTS_MODE=$(4) \
+  SCRIPTS_LIBERTY="$(or $(6),$(if $(filter shift,$(4)),$(call scripts_liberty_shift,$(1)),$(call scripts_liberty,$(1))))" \
   SCRIPTS_OUTPUT=$(2) SCRIPTS_TOP_NETLIST=$(3) SCRIPTS_TILE_NETLIST=$(or $(5),$(SCRIPTS_TILE_NETLIST)) \
   SCRIPTS_TOP_SPEF=$(SCRIPTS_TOP_SPEF_$(1)) SCRIPTS_TILE_SPEF=$(SCRIPTS_TILE_SPEF_$(1)) \
   SCRIPTS_SDC=$(SCRIPTS_TOP_SDC_$(4)) SCRIPTS_ARRIVALS=$(if $(filter SS-func,$(1)-$(4)),$(2)/arrivals.txt) \
   $(SCRIPTS_STA) scripts/flat_timing.tcl
 
 SCRIPTS_FLAT_TIMING := $(foreach corner,SS FF,$(foreach mode,func shift,scripts-flat-timing-$(corner)-$(mode)))
-$(SCRIPTS_FLAT_TIMING): scripts-flat-timing-%: $(SCRIPTS_TOP_VIEWS)
+$(SCRIPTS_FLAT_TIMING): scripts-flat-timing-%: $(SCRIPTS_TOP_VIEWS) \
+  $(filter $(SCRIPTS_UNGATED)/%,$(call scripts_liberty_shift,SS) $(call scripts_liberty_shift,FF))
 	@$(SCRIPTS_CHECK) flat_timing_$(subst -,_,$*) $(SCRIPTS_LOGS)/flat_timing_$*.log \
 	  $(call scripts_flat_timing,$(word 1,$(subst -, ,$*)),$(SCRIPTS_BUILD)/flat_timing/$*,$(SCRIPTS_TOP_NETLIST),$(word 2,$(subst -, ,$*)))
 
@@ -234,6 +246,12 @@ selftest-flat-timing-inside: $(SCRIPTS_BAD)/mrs_tile_late_flop.v
 	@$(SCRIPTS_EXPECT) selftest_flat_timing_inside $(SCRIPTS_BAD)/flat_timing_inside.log \
 	  'every path hold -[0-9.]+ ps inside' \
 	  $(call scripts_flat_timing,FF,$(SCRIPTS_BAD)/flat_timing_inside,$(SCRIPTS_TOP_NETLIST),func,$<)
+
+# shift mode with the SEQ files as installed, whose clock gates pass no clock with scan_en held at 1
+selftest-flat-timing-shift:
+	@$(SCRIPTS_EXPECT) selftest_flat_timing_shift $(SCRIPTS_BAD)/flat_timing_shift.log \
+	  '[0-9]+ unconstrained endpoints' \
+	  $(call scripts_flat_timing,FF,$(SCRIPTS_BAD)/flat_timing_shift,$(SCRIPTS_TOP_NETLIST),shift,,$(call scripts_liberty,FF))
 
 # the registers of the slow corner's flat session, all at 300 ps but tile 2's at 450 ps
 selftest-stack-skew:
