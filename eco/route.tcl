@@ -114,67 +114,7 @@ foreach net $nets {
   }
 }
 
-# Every other net keeps its wire: while the router works the wire is put aside and the net is held as a
-# special net with a copy of its shapes, which the router neither moves nor rips up.
-proc hold {routed} {
-  set held {}
-  set path [odb::dbWirePath]
-  set shape_of_path [odb::dbWirePathShape]
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $routed [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set copy [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWirePathItr]
-    $shapes begin $wire
-    while {[$shapes getNextPath $path]} {
-      while {[$shapes getNextShape $shape_of_path]} {
-        set shape [$shape_of_path cget -shape]
-        if {[$shape isVia]} {
-          set point [$shape_of_path cget -point]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $copy $via [$point getX] [$point getY] NONE
-        } else {
-          odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-
-    # The router writes access points only for the pins that it routes, and stops on a stale one of a
-    # held pin (signal 11 in dbITerm::setAccessPoint), so held pins keep none.
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $wire $copy $guides]
-  }
-  return $held
-}
-
-proc release {held} {
-  foreach entry $held {
-    lassign $entry net wire copy guides
-    odb::dbSWire_destroy $copy
-    $net clearSpecial
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer box congested to_term jumper
-      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $restored setIsConnectedToTerm $to_term
-      $restored setIsJumper $jumper
-    }
-  }
-}
+source eco/hold.tcl
 
 set routed [dict create]
 foreach net $nets {
@@ -186,34 +126,12 @@ detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(EC
 release $held
 
 # The router keeps its own spacing to the held shapes but does not judge every rule against them, corner
-# and end-of-line spacing among them, so the rules are checked again over the strip with every net as
-# routed. A marker on a routed net is reported with the held nets in it. Routing those held nets too would
-# need a second detailed_route, which stops in the same session with DRT-0053 (updateGCWorker cannot find
-# frNet in DRWorker), so the markers are left to sign-off's routing check.
-set strip [list 0 0 [[$block getDieArea] xMax] [[[lindex [column] 0] getBBox] yMin]]
-drt::check_drc -box $strip -output_file $reports/eco_check_drc.rpt
-set count 0
-set named {}
-set handle [open $reports/eco_check_drc.rpt]
-foreach line [split [read $handle] \n] {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  set ours 0
-  set others {}
-  foreach source $sources {
-    if {![regexp {^net:(.+)$} $source -> name]} continue
-    if {[dict exists $routed $name]} {
-      set ours 1
-    } elseif {[[$block findNet $name] getSigType] ni {POWER GROUND}} {
-      lappend others $name
-    }
-  }
-  if {$ours} {
-    incr count
-    lappend named {*}$others
-  }
-}
-close $handle
-puts "eco: $count markers on routed nets, with [llength [lsort -unique $named]] held nets in them"
+# and end-of-line spacing among them. This check reads the router's copy of the design, in which the held nets
+# are still special, so it misses those rules too; the check that the next round reads runs in a session of
+# its own (eco/check.tcl). Each round is a session of its own because a second detailed_route in one session
+# stops with DRT-0053 (updateGCWorker cannot find frNet in DRWorker).
+drt::check_drc -output_file $::env(ECO_MARKERS)
+puts "eco: [marker_count $::env(ECO_MARKERS)] markers with every net routed, [llength [marker_nets $::env(ECO_MARKERS)]] signal nets in them"
 set file [open $reports/eco_nets.txt w]
 foreach net $nets {
   puts $file [$net getName]
@@ -226,4 +144,4 @@ foreach net $nets {
 }
 puts "tile-to-tile nets: [check_tile_nets], all straight with no top-level cell"
 
-write_db $build/5_eco.odb
+write_db $::env(ECO_OUTPUT)

@@ -88,16 +88,16 @@ start = "build/moorea_mrs/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 # the removed cells as eco/eco.tcl lists them in build/moorea_mrs_eco/reports/eco.txt: first the tie cells of the
 # 22 read-data bits and the buffers after the shared INFO register of bits 9, 16 and 24, then the logic of the
-# changed read-data, error and PSLVERR cones
+# changed read-data, error, PSLVERR and push-state cones
 except = [
-  "_8278__42", "_8279__43", "_8280__44", "_8281__45", "_8282__46", "_8283__47", "_8285__48", "_8286__49",
-  "_8287__50", "_8288__51", "_8289__52", "_8290__53", "_8291__54", "_8293__55", "_8294__56", "_8295__57",
-  "_8296__58", "_8297__59", "_8298__60", "_8299__61", "_8275__40", "_8276__41", "_8284_", "_8292_", "_8277_",
-  "_8049_", "_8043_", "_8041_", "_8033_", "_8067_", "_8030_", "_8025_", "_8106_", "_8046_", "_8048_",
-  "_8040_", "_8026_", "_8029_", "_8019_", "_8024_", "_8103_", "_8105_", "_8018_", "_8028_", "_8021_",
-  "_8104_", "_8017_", "_8027_",
+  "_8278__42", "_8279__43", "_8280__44", "_8281__45", "_8282__46", "_8283__47", "_8284_", "_8285__48", "_8286__49",
+  "_8287__50", "_8288__51", "_8289__52", "_8290__53", "_8291__54", "_8292_", "_8293__55", "_8294__56", "_8295__57",
+  "_8296__58", "_8297__59", "_8298__60", "_8299__61", "_8275__40", "_8276__41", "_8277_", "_8049_", "_8043_",
+  "_8041_", "_8033_", "_8064_", "_8067_", "_8077_", "_8030_", "_8025_", "_8106_", "_8061_", "_8046_", "_8048_",
+  "_8040_", "_8063_", "_8073_", "_8075_", "_8076_", "_8026_", "_8029_", "_8019_", "_8024_", "_8103_", "_8105_",
+  "_8056_", "_8058_", "_8060_", "_8074_", "_8018_", "_8028_", "_8104_", "_8017_", "_8027_", "_8016_", "_8015_",
 ]
-reason = "the released cells that the change replaces: the tie cells of the 22 read-data bits that become port registers, the buffers that fed bits 9, 16 and 24 from one shared register, and the logic of the changed read-data, error and PSLVERR cones, which no longer drives anything"
+reason = "the released cells that the change replaces: the tie cells of the 22 read-data bits that become port registers, the buffers that fed bits 9, 16 and 24 from one shared register, and the logic of the changed read-data, error, PSLVERR and push-state cones, which no longer drives anything"
 
 [[goal]]
 figure = "cells_moved"
@@ -105,16 +105,16 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-min = 48
-max = 48
+min = 60
+max = 60
 
-# 1.5 times the plan's 761 cells (build/moorea_mrs_eco/plan/plan.txt)
+# 1.5 times the plan's 785 cells (build/moorea_mrs_eco/plan/plan.txt)
 [[goal]]
 figure = "cells_added"
-max = 1141
+max = 1177
 
 # the plan's bound on the nets routed: about one new net a new cell, and at most one released net a new cell
 # whose pins change or whose wires cross it (build/moorea_mrs_eco/plan/plan.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 1522
+max = 1570
