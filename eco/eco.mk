@@ -75,8 +75,7 @@ $(ECO_TOP)/plan/plan.tcl: $(ECO_TOP)/stamps/plan
 # nets that they create or touch routed again
 ECO_SETUP := $(MOOREA_SETUP) flow/moorea_mrs/scan.tcl
 
-# On the layout of the verdict fix the router was down to one short on M4 by its 8th iteration and kept it
-# through the 16th, so each round stops at 20 and leaves what remains to the next round.
+# On the layout of the verdict fix the router reached no violation at its 16th iteration.
 ECO_ROUTE_ITERATIONS ?= 20
 $(ECO_TOP)/stamps/5_eco_place: $(MOOREA)/6_final.odb $(ECO_TOP)/plan/plan.tcl $(ECO_SETUP) eco/eco.tcl FORCE
 	$(call stamp,threads $(MOOREA_THREADS))
@@ -89,42 +88,14 @@ $(ECO_TOP)/5_eco_1.odb: $(ECO_TOP)/stamps/5_eco_1
 	$(call eco_stage,eco_route_1,$(ECO_TOP)/5_eco_place.odb,ECO_START=$(MOOREA)/6_final.odb \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_OUTPUT=$@ ECO_MARKERS=$(ECO_TOP)/reports/eco_check_drc_1.rpt,,eco/route.tcl)
 
-# After each round the rules are checked in a session of their own, and the next round routes the nets of the
-# markers again. A round with no marker before it only copies the database.
-define eco_check
-$(ECO_TOP)/stamps/eco_check_$(1): $(ECO_TOP)/5_eco_$(1).odb $(MOOREA_SETUP) eco/check.tcl eco/hold.tcl FORCE
-	$$(call stamp,threads $(MOOREA_THREADS))
-$(ECO_TOP)/reports/eco_markers_$(1).rpt: $(ECO_TOP)/stamps/eco_check_$(1)
-	$$(call eco_stage,eco_check_$(1),$(ECO_TOP)/5_eco_$(1).odb,ECO_MARKERS=$$@,,eco/check.tcl)
-endef
+# The rules checked again in a session of their own, for the record: the check in the routing session reads
+# the router's copy of the design and misses corner spacing against the held nets.
+$(ECO_TOP)/stamps/eco_check: $(ECO_TOP)/5_eco_1.odb $(MOOREA_SETUP) eco/check.tcl eco/hold.tcl FORCE
+	$(call stamp,threads $(MOOREA_THREADS))
+$(ECO_TOP)/reports/eco_markers.rpt: $(ECO_TOP)/stamps/eco_check
+	$(call eco_stage,eco_check,$(ECO_TOP)/5_eco_1.odb,ECO_MARKERS=$@,,eco/check.tcl)
 
-define eco_round
-$(ECO_TOP)/stamps/5_eco_$(1): $(ECO_TOP)/5_eco_$(2).odb $(ECO_TOP)/reports/eco_markers_$(2).rpt $(MOOREA_SETUP) \
-    eco/reroute.tcl eco/hold.tcl FORCE
-	$$(call stamp,threads $(MOOREA_THREADS) iterations $(ECO_ROUTE_ITERATIONS))
-$(ECO_TOP)/5_eco_$(1).odb: $(ECO_TOP)/stamps/5_eco_$(1)
-	@rm -f $$@
-	@if grep -q 'srcs:' $(ECO_TOP)/reports/eco_markers_$(2).rpt; then \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-round ECO_ROUND=$(1) ECO_FROM=$(2); \
-	else \
-	  echo "moorea_mrs_eco eco_route_$(1): no marker after round $(2)"; \
-	  cp $(ECO_TOP)/5_eco_$(2).odb $$@; \
-	fi
-endef
-ECO_ROUNDS := 1 2 3
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_check,$(round))))
-$(eval $(call eco_round,2,1))
-$(eval $(call eco_round,3,2))
-
-.PHONY: eco-round
-eco-round:
-	$(call eco_stage,eco_route_$(ECO_ROUND),$(ECO_TOP)/5_eco_$(ECO_FROM).odb,ECO_ROUND=$(ECO_ROUND) \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_MARKERS_IN=$(ECO_TOP)/reports/eco_markers_$(ECO_FROM).rpt \
-	  ECO_OUTPUT=$(ECO_TOP)/5_eco_$(ECO_ROUND).odb,,eco/reroute.tcl)
-
-# the last round's database, and its check as the record
-$(ECO_TOP)/5_eco.odb: $(ECO_TOP)/5_eco_3.odb $(ECO_TOP)/reports/eco_markers_3.rpt
-	cp $(ECO_TOP)/reports/eco_markers_3.rpt $(ECO_TOP)/reports/eco_markers.rpt
+$(ECO_TOP)/5_eco.odb: $(ECO_TOP)/5_eco_1.odb $(ECO_TOP)/reports/eco_markers.rpt
 	cp $< $@
 
 .PHONY: moorea_mrs_eco-plan moorea_mrs_eco-place moorea_mrs_eco-eco

@@ -127,9 +127,8 @@ release $held
 
 # The router keeps its own spacing to the held shapes but does not judge every rule against them, corner
 # and end-of-line spacing among them. This check reads the router's copy of the design, in which the held nets
-# are still special, so it misses those rules too; the check that the next round reads runs in a session of
-# its own (eco/check.tcl). Each round is a session of its own because a second detailed_route in one session
-# stops with DRT-0053 (updateGCWorker cannot find frNet in DRWorker).
+# are still special, so it misses those rules too, and eco/check.tcl checks them again in a session of its own.
+# A second detailed_route in this session stops with DRT-0053 (updateGCWorker cannot find frNet in DRWorker).
 drt::check_drc -output_file $::env(ECO_MARKERS)
 puts "eco: [marker_count $::env(ECO_MARKERS)] markers with every net routed, [llength [marker_nets $::env(ECO_MARKERS)]] signal nets in them"
 set file [open $reports/eco_nets.txt w]
