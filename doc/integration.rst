@@ -381,10 +381,10 @@ moorea_mrs  moorea_mrs_func_budgets.csv, moorea_mrs_shift_budgets.csv
 mrs_tile    mrs_tile_func_budgets.csv, mrs_tile_shift_budgets.csv
 ==========  ==============================================================
 
-The hand-off of the make signoff run was read back by ``make handoff-readback`` as an integrator reads it, and
-passed. Each level loaded without a warning in six OpenSTA sessions (both modes at SS, TT and FF), with no
-unconstrained endpoint, and the worst slacks were +7.6 ps setup and +2.4 ps hold in the tile and +22.6 ps and
-+2.6 ps at the top.
+The hand-off of the last development build of release 1.2 was read back by ``make handoff-readback`` as an
+integrator reads it, and passed. Each level loaded without a warning in six OpenSTA sessions (both modes at SS,
+TT and FF), with no unconstrained endpoint, and the worst slacks were +12.8 ps setup and +5.3 ps hold in the tile
+and +21.8 ps and +3.1 ps in the ECO'd unit (runs/eco_1_2.rst).
 
 Shift mode needs a change to the kit's Liberty when it is timed in OpenSTA. In the SEQ files the clock gate's CLK
 to GCLK arc carries the condition ``when : "(ENA) + (!ENA * SE)";``, and with scan_en held at 1 OpenSTA disables
@@ -393,10 +393,13 @@ file without that line, as sign-off and the read-back do (*Hand-off views, port 
 Func sessions read the files as installed.
 
 For timing of the unit as one netlist, read mrs_tile.v and moorea_mrs.v, link moorea_mrs, and read moorea_mrs.spef
-and then the tile's SPEF once for each u_tile_NN with -path, as the project's flat timing script does. In the make
-signoff run that script timed every path of the stack in func and shift mode at SS and FF, and the worst slacks
-were +7.6 ps setup at SS and +2.7 ps hold at FF. The paths across the channels and between the strip and tile 1
-kept at least +85.3 ps of setup slack at SS and +32.0 ps of hold slack at FF.
+and then the tile's SPEF once for each u_tile_NN with -path, as the project's flat timing script does, with the shift
+sessions reading the SEQ copies described above. On the last development build of release 1.2 that script timed
+every path of the stack in func and shift mode at SS and FF, with no unclocked register and no unconstrained
+endpoint, and the worst slacks were +12.8 ps setup at SS (inside a tile) and +2.9 ps hold at FF (strip), +5.3 ps
+inside a tile in both modes. The paths across the channels and between the strip and tile 1 kept at least
++70.3 ps of setup slack at SS and +38.1 ps of hold slack at FF in func mode, and the scan hops across them
++38.1 ps of hold slack at FF in shift mode.
 
 The unit's timing views see the tiles only through the tile's views. Their clock tree path at SS ends at 634.0 ps,
 close to the latest strip register without the port driver (635.9 ps), while the latest tile register arrives at

@@ -7,8 +7,53 @@ scripts, so make built none of them again, and the ECO's stages ran on release 1
 record gives what each run decided. The release run of 1.2, a clean make signoff from a clean clone, has not been
 made yet.
 
-Plan
-----
+Second development folder
+-------------------------
+
+The build folder of the first development runs was lost with its machine. The second folder began empty: make
+rebuilt release 1.1 from its frozen scripts (tile 55 minutes, top 32 minutes at 8 threads), and the tile's
+sign-off run passed with every figure equal to the release record (record 18 of 18). The ECO then ran on that
+top with the push verdict fix of section Push verdict in the patch, so the plan, the placement and the route
+are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - First folder, last layout
+     - Second folder
+   * - plan: cells, of them registers
+     - 761, 125
+     - 785, 126
+   * - cells removed (frozen except)
+     - 48
+     - 60
+   * - nets routed by the ECO's router session
+     - 1,449
+     - 1,476 (911 new or with other pins, 565 released over new cells)
+   * - final stage: setup at SS, hold at FF
+     - +31.9 ps, +2.6 ps
+     - +21.8 ps, +3.1 ps
+   * - sign-off routing check
+     - 76 violations
+     - 75 violations (corner spacing 13 on M2, 55 on M3, 2 on M4, 1 on M5; end-of-line 4 on M4)
+
+The router reached no violation of its own at its 16th iteration (2,203 s at 8 threads). The check in the
+router's session reported 26 markers, and the same check in a session of its own (eco/check.tcl) 133: 74 corner
+spacing, 43 end-of-line keep-out, 7 metal spacing, 5 end-of-line spacing and 4 minimum width. The session that
+routes keeps the held nets as special nets, and its check reads that copy of the design, so it misses corner
+spacing against them. 74 of the 133 markers pair a routed net with a held one, 7 pair two routed nets, 3 two held
+nets, and 49 name one net.
+
+Two kinds of second round were tried on that database, each a session of its own. Routing again the 16 nets of
+the in-session check's markers with all else held left 5 of that check's markers, and sign-off's routing check
+on that layout found 87 violations. Routing again the 138 nets of the separate check's markers with all else held
+ended with 36 violations of the router's own, 21 of them shorts, since the held wires left the new routes no
+room; that round was stopped and dropped. The ECO's route is therefore one round, and its separate check is the
+record (build/moorea_mrs_eco/reports/eco_markers.rpt). The database of that round came from eco/route.tcl before
+two edits of its comments, with no command changed.
+
 
 The frozen synthesis script on the patched copy gives 6,087 cells against 5,413 (2,241 flops against 2,116). The
 plan (build/moorea_mrs_eco/plan/plan.txt) compares 4,121 cones of the released netlist with 4,246 of the patched
@@ -44,7 +89,8 @@ With every new cell at the mean of its nets' centres, the count and its logic se
 APB pins, between the collector's strobe and the synchronizers, and the read logic spread along the way. The
 placement now holds every new cell but the registered out_valid and the busy register (8 cells with their input
 logic) west of the APB slave's easternmost register, at 34.9 um, so that the strobe is the one wire across the
-strip. The picture of the strip (runs/moorea_mrs_eco_strip.png, drawn by eco/images.tcl on the final database of the corrected layout) marks the 790 new cells in green.
+strip. The picture of the strip (runs/moorea_mrs_eco_strip.png, drawn by eco/images.tcl on the final database
+of the second folder, section Second development folder) marks the 821 new cells in green.
 
 Routing
 -------
@@ -206,13 +252,122 @@ check passed (48 removed cells, as listed; none moved) with 793 cells added, and
      -
      - 50 and 75, on 4 new pclk and 3 new clk_core leaves under two new branch buffers
 
+Push verdict
+------------
+
+mrs_load_control sets push_error at the clk_core edge that takes a push and raises push_ack one edge later, and
+the APB slave passed them through separate synchronizers and ended the push with the verdict of the pclk cycle
+in which it first saw the acknowledge. With every clk_core-to-pclk path bounded only by 889 ps, the verdict may
+reach its first stage as late as the acknowledge, and the two first stages then resolve on their own. The slave
+now takes the verdict one pclk cycle after it first sees the acknowledge (eco/verdict.patch, a state
+PUSH_VERDICT), which adds one pclk cycle to every push.
+
+Zero-delay simulation cannot show the fault: the protocol run passes on the RTL without the fix on 21 seeds.
+make eco-verdict builds the ECO testbench with a model of mrs_sync whose u_error_sync first stage resolves one
+pclk edge late. With the fix the protocol run passes; without it the run fails as the fault predicts:
+
+.. code-block:: text
+
+   ERROR at 23034.884 ns, cycle 25911: write of 00000000 to CFG_DATA with strobe f:    OKAY, expected PSLVERR
+   ERROR at 23924.748 ns, cycle 26912: write of 00000000 to CFG_DATA with strobe f: PSLVERR, expected    OKAY
+   PASS selftest_eco_verdict: unfixed RTL failed protocol in 1.059 s, refused pushes answered OKAY 1, pushes
+   answered PSLVERR 1
+
+The twelve runs of the ECO testbench pass on the patched RTL with the fix. The plan grew from 761 to 785 cells,
+and the removed cells from 48 to 60 (the released push-state and PSLVERR logic that the new state machine
+replaces).
+
+Flat timing in shift mode
+-------------------------
+
+The flat timing script read the kit's SEQ Liberty as installed in every session. Its clock gates' CLK to GCLK
+arcs carry ``when : "(ENA) + (!ENA * SE)";``, and with scan_en held at 1 by the shift constraints OpenSTA
+disables those arcs, so the registers behind clock gates had no clock in the shift sessions (109,541
+unconstrained endpoints in the stack at FF). Their shift paths had no check, and the script, which did not look for unconstrained endpoints, passed
+on the rest. Shift sessions now read copies of the SEQ files without that condition (scripts/ungated_liberty.py,
+which the hand-off read-back uses too), and every session misses on an unclocked register pin or an endpoint
+without a finite slack. Shift sessions also report the scan hops across each channel.
+
+Release 1.1's stack, rebuilt on main from its frozen scripts (the tile's sign-off netlist and parasitics, the
+top's flow netlist and 6_final.spef, which gives the release run's func figures to the digit), timed with the
+corrected script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Session
+     - Release 1.1 run (SEQ as installed in shift)
+     - Corrected script, same layout
+   * - SS shift, hold
+     - +17.9 ps
+     - +11.1 ps (inside a tile)
+   * - FF shift, hold inside a tile
+     - +11.6 ps
+     - +5.3 ps
+   * - FF shift, hold of the scan hops across the channels
+     - not timed
+     - +37.7 ps (strip to tile 1), +102.3 ps or more tile to tile
+   * - unconstrained endpoints, every session
+     - not checked
+     - 0 (2 more timed by a set_max_delay alone)
+
+The self-test selftest-flat-timing-shift runs the FF shift session with the SEQ files as installed and sees the
+miss: ``MISS flat_timing_FF_shift: 109541 unconstrained endpoints, first out_data[0]; u_tile_01 to u_tile_02 has
+no timed path; ...``.
+
+Sign-off of the second folder
+-----------------------------
+
+signoff run signoff/moorea_mrs_eco.toml -j 8 --record (build/signoff/moorea_mrs_eco) judged the layout of the
+second folder on every check:
+
+.. code-block:: text
+
+   SIGNOFF FAIL moorea_mrs-eco (not signed off): 28 passed; failed: drc, record; open: routing
+   OPEN  routing      5 of 11 items passed, 432 s
+   FAIL  drc          3 of 6 items passed, 2109 s
+         fail rule/M2.S.6: 13 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+         fail rule/M3.S.6: 55 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+         fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (23.39, 15.23) ...
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row moorea_mrs-eco:record: remove the row
+
+The DRC markers lie where the routing check's corner spacing and end-of-line violations lie, and both stand in
+signoff/pending. The record row was removed, since that run wrote the unit's first 17 rows to runs/signoff.csv.
+Every other check passed: equiv, rtl, frozen (60 removed cells, none moved), goals (8 of 8), slack (setup
++21.8 ps at SS, hold +2.9 ps at FF), clocks, electrical, crossings, power (177.17 mW), IR drop, LVS, gatesim,
+bench, coverage and mutants.
+
+The project's own scripts (make eco-own-checks) on that build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Result
+   * - flat timing, every path of the stack
+     - SS func: setup +12.8 ps (inside a tile; strip +17.6 ps), hold +11.1 ps; FF func: hold +2.9 ps (strip),
+       +5.3 ps inside a tile; SS shift: hold +11.1 ps; FF shift: hold +2.9 ps (strip), +5.3 ps inside a tile;
+       channels: setup +70.3 ps at SS, hold +38.1 ps at FF, scan hops +38.1 ps at FF; no unclocked register and
+       no unconstrained endpoint in any session
+   * - stack skew
+     - 91.6 ps over 62,905 registers at SS, limit 100 ps
+   * - scan shift
+     - tile 4 chains, 3,801 flops; top 7 chains, 63,058 flops; every pattern bit through
+   * - four-state, cell mix, channel nets, pin order, utilization, latency
+     - pass (latency 408 cycles against 470)
+   * - verdict check and its self-test
+     - pass, and the RTL without the fix fails as it must
+   * - hand-off read-back
+     - tile +12.8 ps setup, +5.3 ps hold; ECO'd unit +21.8 ps, +3.1 ps; six sessions each with no warning and no
+       unconstrained endpoint
+
 What was not checked
 --------------------
 
 The release run of 1.2 from a clean clone has not been made, so neither make signoff nor --release has run on
-the ECO'd unit, and no figure here is a release figure. On the ECO's layouts, timing, clocks, electrical, power,
-IR drop and DRC were not judged by sign-off, and none of the project's own scripts ran (flat timing, stack skew,
-scan shift, cell mix, channel nets, pin order); the four-state run and the latency, throughput, bench, coverage
-and mutants checks ran on the patched RTL only. The routing violations of the corrected layout stand (section
-Results). The top's power and IR drop with
-every tile at the largest tile's power were not measured for the ECO'd unit.
+the ECO'd unit, and no figure here is a release figure. The routing and DRC findings of section Sign-off of the
+second folder stand. The top's power and IR drop with every tile at the largest tile's power were not measured
+for the ECO'd unit.

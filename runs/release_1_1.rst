@@ -301,7 +301,9 @@ All 26 own scripts passed on the files that sign-off judged (build/scripts/logs 
      - SS func: setup +12.8 ps (inside a tile; the strip's worst, in_valid to an input queue gate's enable,
        +17.3 ps), hold +11.1 ps; FF func: hold +2.8 ps (strip), +5.3 ps inside a tile; SS shift: hold
        +17.9 ps; FF shift: hold +2.8 ps, +11.6 ps inside a tile; channels and strip to tile 1: setup +65.6 ps
-       at SS, hold +37.7 ps at FF
+       at SS, hold +37.7 ps at FF. The shift sessions of this run timed only the registers without a clock
+       gate. The corrected script gives +11.1 ps (SS shift) and +5.3 ps inside a tile (FF shift) on the same
+       layout (runs/eco_1_2.rst, section Flat timing in shift mode)
    * - stack skew
      - 91.5 ps over 62,871 registers at SS, from 634.0 ps (u_input_queue.entry[1188]) to 725.5 ps (a
        multiply-add register of u_tile_02), limit 100 ps

@@ -299,6 +299,24 @@ picoseconds.
      - 0 (router), 76 (sign-off routing)
      - 1,358 (top cells)
      - runs/eco_1_2.rst*
+   * - moorea_mrs_eco, second folder, verdict fix, one held round; full sign-off
+     - GDS and hand-off; SIGNOFF FAIL on drc and record, routing open; own scripts pass
+     - +21.8
+     - 0
+     - +2.9
+     - 0
+     - 0 (router), 75 (sign-off routing), 70 (DRC)
+     - 1,359 (top cells)
+     - runs/eco_1_2.rst
+   * - moorea_mrs_eco, second round on 138 marker nets, all else held
+     - detailed route, stopped
+     -
+     -
+     -
+     - 0
+     - 36 (router, 21 shorts)
+     -
+     - runs/eco_1_2.rst
 
 Records of the runs
 -------------------
