@@ -339,7 +339,10 @@ Every other check passed: equiv, rtl, frozen (60 removed cells, none moved), goa
 +21.8 ps at SS, hold +2.9 ps at FF), clocks, electrical, crossings, power (177.17 mW), IR drop, LVS, gatesim,
 bench, coverage and mutants.
 
-The project's own scripts (make eco-own-checks) on that build:
+The project's own scripts (make eco-own-checks) on that build: 25 of 27 passed in that run, and the two tile
+latency scripts missed for want of the tile bench's log, which make signoff writes first (``no FIGURE
+tile_latency_cycles in 22 bench logs``). Run again after make test-tile, both passed (23 cycles against 26, return
+2 against 2).
 
 .. list-table::
    :header-rows: 1
