@@ -29,23 +29,22 @@ signoff_step() {
   [[ $verdict == "SIGNOFF PASS" || $verdict == "SIGNOFF OPEN" || $verdict == "SIGNOFF PARTIAL" ]]
 }
 
-# function: model, unit benches, the count's proof, the verdict check and its self-test, sign-off's bench and
-# mutants on the ECO'd unit (8 cores)
+# function: model, unit benches, the count's proof, the verdict check, sign-off's bench and mutants on the
+# ECO'd unit (8 cores)
 function_group() {
   step model make model
   step unit_madd make test-madd
   step unit_tile make test-tile
   step eco_proof make eco-proof
   step eco_verdict make eco-verdict
-  step eco_verdict_selftest make eco-verdict-selftest
   step signoff_top_function signoff_step "$logs/signoff_top_function" signoff/moorea_mrs_eco.toml \
     --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/moorea_mrs_eco
   step signoff_tile_function signoff_step "$logs/signoff_tile_function" signoff/mrs_tile.toml \
     --only lock,design,bench -j 8 --out build/ci/signoff/mrs_tile
 }
 
-# implementation: the tile through placement at the flow's own thread count, its floorplan check,
-# and early sign-off of both levels
+# implementation: the tile through placement at the flow's own thread count, its floorplan check, early
+# sign-off of both levels, and the verdict check's self-test
 implementation_group() {
   step tile_place make mrs_tile-place
   step tile_floorplan_check make check-floorplan
@@ -55,6 +54,7 @@ implementation_group() {
   step top_synth make moorea_mrs_eco-synth
   step top_early signoff_step "$logs/top_early" signoff/moorea_mrs_eco.toml \
     --early build/moorea_mrs_eco/1_synth.v -j 4 --out build/ci/signoff-early/moorea_mrs_eco
+  step eco_verdict_selftest make eco-verdict-selftest
 }
 
 # both groups read the patched copy of release 1.2
