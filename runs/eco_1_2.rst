@@ -51,7 +51,13 @@ the in-session check's markers with all else held left 5 of that check's markers
 on that layout found 87 violations. Routing again the 138 nets of the separate check's markers with all else held
 ended with 36 violations of the router's own, 21 of them shorts, since the held wires left the new routes no
 room; that round was stopped and dropped. The ECO's route is therefore one round, and its separate check is the
-record (build/moorea_mrs_eco/reports/eco_markers.rpt). The database of that round came from eco/route.tcl before
+record (build/moorea_mrs_eco/reports/eco_markers.rpt).
+
+A third trial copied every held shape 2 nm wider on each side, so that the router's 18 nm spacing to the copy
+would give the 20 nm corner-to-corner spacing to the real shape. The router then counted 7,951, 5,314, 4,690 and
+3,902 violations in its first four iterations, against 3,263, 1,388, 885 and 450 with the shapes as
+they are, mostly shorts and spacing at pins that the wider copies crowd. It was stopped there, and the scripts
+do not carry it. The database of that round came from eco/route.tcl before
 two edits of its comments, with no command changed.
 
 

@@ -308,6 +308,15 @@ picoseconds.
      - 0 (router), 75 (sign-off routing), 70 (DRC)
      - 1,359 (top cells)
      - runs/eco_1_2.rst
+   * - moorea_mrs_eco, held shapes copied 2 nm wider
+     - detailed route, stopped at the 4th iteration
+     -
+     -
+     -
+     - 0
+     - 3,902 (router)
+     -
+     - runs/eco_1_2.rst
    * - moorea_mrs_eco, second round on 138 marker nets, all else held
      - detailed route, stopped
      -
