@@ -1051,8 +1051,8 @@ and tiles.
        after a chain flop that is neither the last nor a first synchronizer stage, each second stage after its
        first.
    * - repair
-     - Slew, load, setup (30 ps of margin) and hold (4 ps) are repaired as in the release flow's route stage,
-       with every released cell and net held, so that only new cells are added or resized.
+     - Slew, load, setup (80 ps of margin) and hold (8 ps) are repaired on the global-route parasitics, with
+       every released cell and net held, so that only new cells are added or resized.
    * - fill
      - The strip's fill is taken out for the legalization and put back wherever no new cell stands. The gaps
        next to new cells take new fill.
@@ -1060,8 +1060,9 @@ and tiles.
      - The nets that the ECO creates or gives other pins are routed, and so are the released nets whose wires
        on M1 to M3 cross a new cell, whose pins they would block. Every other net keeps its wire. While the
        router works that wire is set aside and the net is held as a special net with a copy of its shapes, so
-       that the router can neither move it nor rip it up. The rules are then checked over the strip with every
-       net as routed, and the markers on routed nets are reported with the held nets in them.
+       that the router can neither move it nor rip it up. The router does not judge corner spacing and
+       end-of-line rules against the held shapes, so the rules are checked again in a session of its own with
+       every net as routed, and its markers are the record of the stage.
    * - final
      - The release flow's final stage and GDS script, unchanged, on the ECO's database.
 
